@@ -1,0 +1,31 @@
+# build/ is an ordinary folder in CI and a link to a cache folder on a work machine
+SHELL := /bin/bash
+SIGNOFF ?= signoff
+SIGNOFF_JOBS ?= 8
+
+.PHONY: all test ci ci-function ci-early ci-floorplan signoff model-check clean
+
+all: place
+
+-include $(sort $(wildcard mk/*.mk))
+
+# checks that run on every landing
+test: ci
+
+ci: ci-function ci-flow ci-early ci-floorplan
+
+ci-function:
+	$(SIGNOFF) run signoff/sgs.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out build/signoff/ci-function
+
+ci-early: build/sgs/3_place.odb
+	$(SIGNOFF) run signoff/sgs.toml -j $(SIGNOFF_JOBS) --early build/sgs/3_place.odb --out build/signoff/ci-early
+
+ci-floorplan: build/sgs/3_place.odb
+	openroad -exit -no_init -threads $(FLOW_THREADS) scripts/check_floorplan.tcl
+
+# whole sign-off from a clean checkout
+signoff: place
+	$(SIGNOFF) run signoff/sgs.toml -j $(SIGNOFF_JOBS)
+
+clean:
+	rm -rf build/sgs build/signoff build/tb build/model
