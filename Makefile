@@ -3,7 +3,7 @@ SHELL := /bin/bash
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 8
 
-.PHONY: all test ci ci-function ci-early ci-floorplan signoff model-check clean
+.PHONY: all test ci ci-function ci-early ci-floorplan signoff clean
 
 all: place
 
