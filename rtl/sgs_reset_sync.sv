@@ -1,0 +1,18 @@
+module sgs_reset_sync (
+  input  logic clk,
+  input  logic rst_n,
+  output logic rst
+);
+
+  logic sync_first;
+  logic sync_second;
+
+  // plain flops, because no scan flop of the kit has an asynchronous reset
+  always_ff @(posedge clk) begin
+    sync_first <= rst_n;
+    sync_second <= sync_first;
+  end
+
+  assign rst = ~sync_second;
+
+endmodule

@@ -1,0 +1,30 @@
+Runs
+====
+
+One row per run that decided something. WNS and TNS are setup at SS in mode ``func`` with
+5% derates and the specification's uncertainty; hold is at FF. A dash means the stage was not
+reached.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold WNS (ps)
+     - overflow
+     - DRC
+     - cells
+     - record
+   * - r01
+     - see record
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 59,844 (LANES 2)
+     - :doc:`r01_first_synthesis`
