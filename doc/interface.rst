@@ -290,7 +290,10 @@ The SDC states 585 ps on the west and east ports rather than 330 ps, so that eac
 
 Every valid and ready output of the main domain (``pt_tready``, ``res_tvalid``,
 ``fill_arvalid``, ``fill_rready``, ``idxw_ready``, ``idxe_valid``) is low while ``rst_n`` is low
-and until the internal reset has released. ``ringe_valid`` is low while ``ring_rst_n`` is low.
+and until the internal reset has released. ``ringe_valid`` comes from a register alone and is low
+from the third ``ring_clk`` edge after ``ring_rst_n`` falls until the internal ring reset has
+released. A gate from the pin would give a path that no bound of one ``clk`` period can cover
+against the ring port's 4 ns budget, and a ring frame is no handshake.
 Data outputs carry no meaning while their valid is low.
 
 

@@ -426,7 +426,8 @@ reset. Either reset may be asserted at any time, alone or with the other.
      - ``pt_tready``, ``res_tvalid``, ``fill_arvalid``, ``fill_rready``, ``idxw_ready`` and
        ``idxe_valid`` low, forced by ``rst_n`` itself and held low until the internal reset has
        released. Ring ports are unaffected.
-     - ``ringe_valid`` low, ``ringw_`` frames ignored. Main ports are unaffected.
+     - ``ringe_valid`` low from the third ``ring_clk`` edge after the pin falls, ``ringw_``
+       frames ignored. Main ports are unaffected.
    * - after release
      - ``idxw_ready`` rises within 4 ``clk`` cycles, and ``pt_tready`` rises once the main copy of
        enable reads 1 and no frame load is pending

@@ -52,7 +52,6 @@ module sgs #(
   logic               fill_rready_core;
   logic               idxw_ready_core;
   logic               idxe_valid_core;
-  logic               ringe_valid_core;
 
   logic               head_valid;
   logic [63:0]        head_data;
@@ -276,7 +275,7 @@ module sgs #(
     .ring_rst(ring_rst),
     .ringw_valid(ringw_valid),
     .ringw_data(ringw_data),
-    .ringe_valid(ringe_valid_core),
+    .ringe_valid(ringe_valid),
     .ringe_data(ringe_data),
     .register_write(register_write),
     .register_address(register_address),
@@ -348,7 +347,6 @@ module sgs #(
   assign fill_rready = fill_rready_core & rst_n;
   assign idxw_ready = idxw_ready_core & rst_n;
   assign idxe_valid = idxe_valid_core & rst_n;
-  assign ringe_valid = ringe_valid_core & ring_rst_n;
 
   // chains are stitched after synthesis
   assign scan_out = 8'd0;

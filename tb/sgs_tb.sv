@@ -103,11 +103,17 @@ module sgs_tb;
       check_failed("scan_out is not tied low");
   end
 
+  // ringe_valid comes from a register, so it falls after the third edge of the reset
+  int ring_reset_edges = 0;
+
   always @(posedge ring_clk) begin
     if (!ring_rst_n) begin
       ring_reset_end = ring_cycle;
-      if (ringe_valid)
-        check_failed("ringe_valid is high while ring_rst_n is low");
+      ring_reset_edges++;
+      if (ringe_valid && ring_reset_edges > 3)
+        check_failed("ringe_valid is high in the ring reset");
+    end else begin
+      ring_reset_edges = 0;
     end
   end
 
