@@ -19,8 +19,9 @@ module sgs_accumulators #(
   logic [LANES*22-1:0] current;
   logic [LANES*22-1:0] updated;
 
-  // read, add modulo 2^22
-  // a released slot is not cleared; its first add after release starts from zero instead
+  // read, add modulo 2^22 and write back in one cycle, so points that follow
+  // each other into one slot need no forwarding
+  // a released slot keeps its old sums, and its first add starts from zero instead
   always_comb begin
     current = '0;
     for (int s = 0; s < SLOTS; s++) begin

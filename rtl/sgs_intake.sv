@@ -92,7 +92,7 @@ module sgs_intake (
 
   assign ev_point = point_valid;
 
-  // point count and tags of the group in intake; anything past four stays at five
+  // point count of the open group, held at five because any count past four is an error
   always_comb begin
     if (point_first) begin
       count_next = 3'd1;

@@ -1,0 +1,34 @@
+# kit files, read where the platform installs them
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set liberty_dir $platform_dir/lib/NLDM
+
+# slow corner, LVT as the main flavour
+# abc rejects a first library that holds only inverters and buffers, and its
+# merge then keeps the last one alone, so the simple gates come first
+set stdcell_libs [list \
+  $liberty_dir/asap7sc7p5t_SIMPLE_LVT_SS_nldm_211120.lib.gz \
+  $liberty_dir/asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz \
+  $liberty_dir/asap7sc7p5t_AO_LVT_SS_nldm_211120.lib.gz \
+  $liberty_dir/asap7sc7p5t_OA_LVT_SS_nldm_211120.lib.gz]
+set sequential_lib $liberty_dir/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
+
+# the RTL instantiates the RVT clock gate
+set clock_gate_lib $liberty_dir/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
+
+set macro_libs [list $liberty_dir/fakeram_256x128.lib $liberty_dir/fakeram_256x64.lib]
+
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set stdcell_lefs [list \
+  $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef]
+set macro_lefs [list $platform_dir/lef/fakeram_256x128.lef $platform_dir/lef/fakeram_256x64.lef]
+
+# weak drives and scan cells stay out of mapping and repair
+# DFFHQx4 has no scan twin, so flops must map to DFFHQNx* for the scan swap
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_L *_ASAP7_75t_R}
+
+set site asap7sc7p5t
+set tap_cell TAPCELL_ASAP7_75t_L
+set tie_high {TIEHIx1_ASAP7_75t_L H}
+set tie_low {TIELOx1_ASAP7_75t_L L}
+set driver_cell BUFx2_ASAP7_75t_L

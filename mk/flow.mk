@@ -1,0 +1,54 @@
+FLOW_THREADS ?= 8
+FLOW_BUILD ?= build/sgs
+FLOW_PERIOD_PS ?= 943
+FLOW_PLACE_DENSITY ?= 0.60
+FLOW_LOGS := $(FLOW_BUILD)/logs
+FLOW_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+FLOW_COMMON := flow/platform.tcl flow/load.tcl flow/checks.tcl
+FLOW_SDC := constraints/sgs_func.sdc constraints/sgs_ports.tcl
+
+export FLOW_THREADS FLOW_BUILD FLOW_PERIOD_PS FLOW_PLACE_DENSITY
+
+# a stage fails when its SDC names an object that does not exist
+FLOW_UNMATCHED := STA-0(349|351|354|361|363|366|471)
+
+# run one OpenROAD stage: log, time, and fail on a tool error or an unmatched name
+define flow_openroad
+	@mkdir -p $(FLOW_LOGS) $(FLOW_BUILD)/reports
+	@echo "flow: $(1)"
+	@/usr/bin/time -f "$(1): %e s, %M kB" -o $(FLOW_LOGS)/$(1).time \
+	  openroad -exit -no_init -threads $(FLOW_THREADS) flow/$(1).tcl > $(FLOW_LOGS)/$(1).log 2>&1 \
+	  || { tail -n 20 $(FLOW_LOGS)/$(1).log; exit 1; }
+	@if grep -E '^Error|\[ERROR' $(FLOW_LOGS)/$(1).log; then exit 1; fi
+	@if grep -E '$(FLOW_UNMATCHED)' $(FLOW_LOGS)/$(1).log; then echo "flow: $(1) read a constraint that matches nothing"; exit 1; fi
+	@cat $(FLOW_LOGS)/$(1).time
+endef
+
+.PHONY: synth floorplan place flow-report ci-flow
+
+synth: $(FLOW_BUILD)/synth.v
+floorplan: $(FLOW_BUILD)/1_floorplan.odb
+place: $(FLOW_BUILD)/3_place.odb
+ci-flow: $(FLOW_BUILD)/3_place.odb
+
+$(FLOW_BUILD)/synth.v: flow/synth.tcl flow/platform.tcl design.json $(FLOW_RTL)
+	@mkdir -p $(FLOW_LOGS)
+	@echo "flow: synth"
+	@FLOW_RTL="$(FLOW_RTL)" TMPDIR=/tmp /usr/bin/time -f "synth: %e s, %M kB" -o $(FLOW_LOGS)/synth.time \
+	  yosys -q -c flow/synth.tcl -l $(FLOW_LOGS)/synth.log > /dev/null \
+	  || { tail -n 20 $(FLOW_LOGS)/synth.log; exit 1; }
+	@cat $(FLOW_LOGS)/synth.time
+	@grep -E " cells$$" $(FLOW_BUILD)/synth_stat.txt
+
+$(FLOW_BUILD)/1_floorplan.odb: $(FLOW_BUILD)/synth.v flow/floorplan.tcl $(FLOW_COMMON) $(FLOW_SDC)
+	$(call flow_openroad,floorplan)
+
+$(FLOW_BUILD)/2_pdn.odb: $(FLOW_BUILD)/1_floorplan.odb flow/pdn.tcl $(FLOW_COMMON)
+	$(call flow_openroad,pdn)
+
+$(FLOW_BUILD)/3_place.odb: $(FLOW_BUILD)/2_pdn.odb flow/place.tcl $(FLOW_COMMON) $(FLOW_SDC)
+	$(call flow_openroad,place)
+
+flow-report: $(FLOW_BUILD)/3_place.odb flow/report.tcl
+	$(call flow_openroad,report)
+	@cat $(FLOW_BUILD)/reports/place_summary.rpt
