@@ -28,50 +28,50 @@ Findings
      - Allocation only at the tag compare against that cycle's tags, all or nothing. An entry
        that cannot allocate holds nothing and retries as a new lookup. Replay is a condition
        tested every cycle (cache protocol rules 4 to 6).
-     - ``model/murphi/cache_messages.m`` and ``cache_pipeline.m`` under ``make model``, planned.
-       ``test=set_pressure``, planned.
+     - ``model/murphi/cache_messages.m`` and ``cache_pipeline.m`` under ``make model``, both pass.
+       ``test=set_pressure``, passes.
    * - R2
      - A hit at local voxel (3, 3, 3) touches eight bricks. At one brick a cycle its last corners
        reach a buffer at edge 12, past the 9-edge window.
      - severe
      - Each brick SRAM is addressed with the slot of the brick that holds its corner, and the
        leaf pages are spread over both leaf SRAMs. The worst hit lands at edge 8.
-     - ``test=straddle`` (every straddle class, window asserted), planned
+     - ``test=straddle`` (every straddle class, window asserted), passes
    * - R3
      - A stray beat sets a sticky bit in the main domain. A clear from the ring does not cross,
        and the next snapshot sets the bit again.
      - moderate
      - Sticky bits live in the ring domain, and every event crosses as a level request that is
        held until acknowledged.
-     - ``test=errors``, planned
+     - ``test=errors``, passes
    * - R4
      - A fill sent between the writes of the two ``BRICK_BASE`` words, or after a ring reset
        has returned the copy to zero, fetches the wrong kilobyte with OKAY and no error flag.
      - severe
      - The main domain takes the base only at a frame start, drained and invalidated. A ring
        reset alone clears only enable and the ring registers.
-     - ``test=base``, planned
+     - ``test=base``, passes
    * - R5
      - Fill ID 0 has 22 beats left when ``rst_n`` is asserted alone. After the reset a new fill
        on ID 0 receives the old beats as its data.
      - severe
      - ``rst_n`` is also the fill port's ARESETn. Beats with no open read are dropped and
        recorded in ``STATUS``.
-     - ``test=main_reset``, planned
+     - ``test=main_reset``, passes
    * - R6
      - An instance is reset at word 200 of a 512-word leaf burst. It and every instance east of
        it read data as headers, and hold ``pt_tready`` low through false loads.
      - severe
      - ``last`` marks the frame-end word. A load whose counts disagree, or that a reset cut,
        sets ``STATUS.LOAD``, and the loader drops words through the next ``last``.
-     - ``test=resets``, planned
+     - ``test=resets``, passes
    * - R7
      - Two points of a group are accepted, the main domain is reset, and every later group is
        formed from the wrong four points.
      - severe
      - ``pt_tlast`` closes a group. A group of other than four points, or with differing tags,
        carries the error flag.
-     - ``test=groups``, planned
+     - ``test=groups``, passes
    * - R8
      - One copy's east output uses the 585 ps its SDC allows and the next copy's west input
        another 585 ps, 1,198 ps in all against 943 ps, while each copy passes alone. The ring
@@ -87,7 +87,7 @@ Findings
      - moderate
      - The selected channels are registered beside the lanes, and every lerp level has a
        multiply stage and an add-and-round stage.
-     - placed timing at SS with scan, clock gates, OCV and uncertainty, planned
+     - placed timing at SS with clock gates, OCV and uncertainty, +0.68 ps (runs, r02); with scan, not run yet
    * - R10
      - Timing holds port registers within 47 ps of the mean arrival. A tree within the 80 ps skew
        with south port registers at 270 ps, north ones at 350 ps and a mean of 320 ps fails by
@@ -102,7 +102,7 @@ Findings
      - minor
      - With R2 a point needs at most four walker cycles, so the goal is 64.0 cycles a query at
        4 lanes, scaled by the lane count.
-     - ``test=workload`` (``query_cycles`` and ``lanes`` against the locked goal), planned
+     - ``test=workload`` (``query_cycles`` and ``lanes`` against the locked goal), passes
 
 
 Second reading
@@ -128,14 +128,14 @@ A second reading of the fixed architecture found six more cases. Their fixes are
      - ``idxe_ready`` reaches the output register's enable through a few gates within 330 ps.
        ``idxw_ready`` comes from a register in front of a two-entry input buffer, so ready never
        ripples along the row.
-     - ``test=frames`` (random ``idxe_ready``, every word once), planned
+     - ``test=frames`` (random ``idxe_ready``, every word once), passes
    * - S2
      - Allocation starts fills without checking the fill table. Eight entries that each touch
        eight bricks can need 64 fills against eight fill-table entries and eight ARIDs.
      - severe
      - Allocation also needs a free fill-table entry for every victim, otherwise the entry holds
        nothing and retries (cache protocol rule 11).
-     - ``test=misses`` (straddling misses with random fill latency), planned
+     - ``test=set_pressure`` (eight-brick misses take every fill ID, then another miss), passes
    * - S3
      - A toggle per event loses two events in successive cycles, which toggle back before the
        ring samples, and a main reset that returns a toggle to 0 reports an event that did not
@@ -143,24 +143,24 @@ A second reading of the fixed architecture found six more cases. Their fixes are
      - moderate
      - A level request per event kind, held until acknowledged, with repeats merged. The bit is
        set only on a rising request.
-     - ``test=errors``, planned
+     - ``test=errors``, passes
    * - S4
      - A frame start that falls between the ring writes of the two ``BRICK_BASE`` words takes the
        new low word with the old high word.
      - severe
      - The low word is staged, and a write of the high word commits both. The base and enable
        cross as one bundle.
-     - ``test=base``, planned
+     - ``test=ring`` (a frame start between the two base writes) and ``test=base``, pass
    * - S5
      - A base with any of bits [9:0] set makes 1 KB bursts that cross 4 KB boundaries, which AXI4
        forbids.
      - severe
      - Bits [9:0] of ``BRICK_BASE_LO`` read 0 and ignore writes, so every burst is 1 KB aligned.
-     - ``test=base``, planned
+     - ``test=ring`` (bits [9:0] read zero and ignore writes), passes
    * - S6
      - A group of more than four points can overflow the 22-bit accumulator. With no rule for
        the overflow, the result is undefined and can depend on the order of the points.
      - minor
      - The sum wraps modulo 2^22, which keeps it independent of order. The result carries the
        error flag because of its point count.
-     - ``test=groups``, planned
+     - ``test=groups``, passes

@@ -28,3 +28,13 @@ reached.
      - n/a
      - 59,844 (LANES 2)
      - :doc:`r01_first_synthesis`
+   * - r02
+     - see record
+     - placement
+     - +0.68
+     - 0
+     - not run
+     - 0
+     - not run
+     - 60,197
+     - :doc:`r02_first_placement`
