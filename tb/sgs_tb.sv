@@ -189,6 +189,9 @@ module sgs_tb;
       if (point_queue.size() > 0) begin
         pt_tdata <= point_queue[0].data;
         pt_tlast <= point_queue[0].last;
+      end else begin
+        pt_tdata <= {idle_word(), idle_word()};
+        pt_tlast <= idle_word() % 2 == 0;
       end
     end else if (bench_armed && (!pt_tvalid || pt_tready)) begin
       if (point_queue.size() > 0 && !random_percent(point_gap_percent)) begin
@@ -197,6 +200,8 @@ module sgs_tb;
         pt_tlast <= point_queue[0].last;
       end else begin
         pt_tvalid <= 0;
+        pt_tdata <= {idle_word(), idle_word()};
+        pt_tlast <= idle_word() % 2 == 0;
       end
     end
   end
@@ -277,6 +282,9 @@ module sgs_tb;
       if (index_queue.size() > 0) begin
         idxw_data <= index_queue[0].data;
         idxw_last <= index_queue[0].last;
+      end else begin
+        idxw_data <= {idle_word(), idle_word()};
+        idxw_last <= idle_word() % 2 == 0;
       end
     end else if (bench_armed && (!idxw_valid || idxw_ready)) begin
       if (index_queue.size() > 0 && !random_percent(index_gap_percent)) begin
@@ -285,6 +293,8 @@ module sgs_tb;
         idxw_last <= index_queue[0].last;
       end else begin
         idxw_valid <= 0;
+        idxw_data <= {idle_word(), idle_word()};
+        idxw_last <= idle_word() % 2 == 0;
       end
     end
 
@@ -655,6 +665,20 @@ module sgs_tb;
     end
   endtask
 
+  // A request for the watched brick must wait for the end of the first read behind it,
+  // because until then every way of its set is locked.
+  bit locked_watch = 0;
+  logic [39:0] locked_watch_address = '0;
+  longint locked_watch_beats = 0;
+
+  always @(posedge clk)
+    if (locked_watch && fill_arvalid && fill_arready && fill_araddr == locked_watch_address) begin
+      if (fill_beats < locked_watch_beats + 32)
+        check_failed($sformatf("brick at %h was fetched into a locked way after %0d beats", fill_araddr,
+                               fill_beats - locked_watch_beats));
+      locked_watch = 0;
+    end
+
   // counters and status
 
   task automatic check_counters(string what);
@@ -675,9 +699,80 @@ module sgs_tb;
       check_failed($sformatf("%s: FILLS reads %0d, %0d fill requests were made", what, fills, fills_counted));
   endtask
 
+  // Counter snapshots may lag by 8 ring_clk and 16 clk cycles, so a read is held to the counts
+  // of 12 ring_clk cycles before its response, and to the counts at the response.
+  longint points_history [64];
+  longint fills_history [64];
+  logic [31:0] counter_previous [4];
+
+  always @(posedge ring_clk) begin
+    points_history[ring_cycle % 64] = points_counted;
+    fills_history[ring_cycle % 64] = fills_counted;
+  end
+
+  task automatic counters_restart();
+    for (int index = 0; index < 4; index++)
+      counter_previous[index] = 0;
+    for (int index = 0; index < 64; index++) begin
+      points_history[index] = points_counted;
+      fills_history[index] = fills_counted;
+    end
+  endtask
+
+  task automatic check_running_counter(logic [7:0] address);
+    logic [31:0] value;
+    longint points_before;
+    longint fills_before;
+    int index;
+    index = int'(address - REG_POINTS);
+    ring_read(address, value);
+    points_before = points_history[(ring_cycle - 12) % 64];
+    fills_before = fills_history[(ring_cycle - 12) % 64];
+    if (value < counter_previous[index])
+      check_failed($sformatf("register %0d went back from %0d to %0d", address, counter_previous[index], value));
+    counter_previous[index] = value;
+    case (address)
+      REG_POINTS:
+        if (longint'(value) > points_counted || longint'(value) < points_before)
+          check_failed($sformatf("POINTS reads %0d, outside the %0d to %0d points accepted in its window", value,
+                                 points_before, points_counted));
+      REG_FILLS:
+        if (longint'(value) > fills_counted || longint'(value) < fills_before)
+          check_failed($sformatf("FILLS reads %0d, outside the %0d to %0d requests made in its window", value,
+                                 fills_before, fills_counted));
+      default:
+        if (longint'(value) > points_counted)
+          check_failed($sformatf("register %0d reads %0d, above the %0d points accepted", address, value, points_counted));
+    endcase
+  endtask
+
+  // reads every counter in turn while points stream
+  bit counters_watched = 0;
+
+  task automatic watch_counters();
+    counters_restart();
+    counters_watched = 1;
+    fork
+      while (counters_watched) begin
+        for (int address = REG_POINTS; address <= REG_FILLS && counters_watched; address++)
+          check_running_counter(8'(address));
+        wait_ring(int'(idle_word() % 4));
+      end
+    join_none
+  endtask
+
   task automatic check_status(string what);
     wait_ring(12);
     ring_expect(REG_STATUS, {28'd0, status_expected}, what);
+  endtask
+
+  // a main reset near a load error may drop the event or let it through
+  task automatic check_status_except_load(string what);
+    logic [31:0] value;
+    wait_ring(12);
+    ring_read(REG_STATUS, value);
+    if ((value & ~32'h4) != {28'd0, status_expected & ~4'h4})
+      check_failed($sformatf("%s: STATUS reads %h, expected %h with LOAD free", what, value, status_expected));
   endtask
 
   task automatic clear_status();
@@ -746,17 +841,17 @@ module sgs_tb;
     sustained = 1;
     fork
       while (sustained) begin
-        logic [31:0] value;
         void'(ring_send({4'd2, 1'b1, 1'b0, 2'b10, REG_CTRL, random_word()}));
-        ring_read(REG_POINTS, value);
         wait_ring(10);
       end
     join_none
+    watch_counters();
     start_phase();
     $display("FIGURE workload_start_ns %0.1f", $realtime);
     push_box_groups(256, 32, 47, 32, 47, 16, 23);
     wait_results();
     sustained = 0;
+    counters_watched = 0;
     $display("FIGURE workload_end_ns %0.1f", $realtime);
 
     query_cycles = real'(last_result_cycle - first_result_cycle) / (real'(phase_results - 1) / 4.0);
@@ -786,9 +881,11 @@ module sgs_tb;
     idxe_ready_percent = 50;
     index_gap_percent = 30;
 
-    // working set of 16 x 16 x 8 bricks, far beyond the cache
+    // working set of 16 x 16 x 8 bricks, far beyond the cache, with the counters read meanwhile
+    watch_counters();
     push_box_groups(50, 0, 63, 0, 63, 0, 31);
     wait_results();
+    counters_watched = 0;
     check_counters("misses, first frame");
 
     // reload behind queued points; the load waits for the block to drain
@@ -1371,6 +1468,35 @@ module sgs_tb;
       wait_results();
     end
 
+    // in each set, four waiting misses lock every way by a hit, so a miss in that set has no victim
+    fill_interleave = 0;
+    for (int set = 0; set < 8; set++) begin
+      int bx = set % 2;
+      int by = 16 + (set / 2) % 2;
+      int bz = 8 + set / 4;
+
+      fill_latency_min = 5;
+      fill_latency_max = 20;
+      load_frame(0, 0);
+      push_group('{brick_point(bx, by, bz, -1), brick_point(bx + 4, by, bz, -1), brick_point(bx + 8, by, bz, -1),
+                   brick_point(bx + 12, by, bz, -1)});
+      wait_results();
+
+      fill_latency_min = 400;
+      fill_latency_max = 450;
+      locked_watch_address = brick_address(frame_cell(bx + 20, by, bz));
+      locked_watch_beats = fill_beats;
+      locked_watch = 1;
+      push_group('{straddle_point(bx, by, bz, 1), straddle_point(bx + 4, by, bz, 1), straddle_point(bx + 8, by, bz, 1),
+                   straddle_point(bx + 12, by, bz, 1)});
+      push_group('{brick_point(bx + 20, by, bz, -1), brick_point(bx + 20, by, bz, -1), brick_point(bx + 20, by, bz, -1),
+                   brick_point(bx + 20, by, bz, -1)});
+      wait_results();
+      if (locked_watch)
+        check_failed($sformatf("the miss behind the locked ways of set %0d was never fetched", set));
+      locked_watch = 0;
+    end
+
     // the block drains, so a frame start is taken
     load_frame(0, 0);
     push_box_groups(4, 0, 127, 0, 127, 0, 63);
@@ -1449,9 +1575,12 @@ module sgs_tb;
     wait_results();
     check_counters("after a main reset");
 
-    // points before the next frame read zero and fetch nothing
-    push_box_groups(4, 0, 127, 0, 127, 0, 63);
+    // points in every band of coarse cells read zero and fetch nothing until the next frame
+    for (int band = 0; band < 4; band++)
+      push_box_groups(2, 0, 127, 0, 127, 16 * band, 16 * band + 15);
     wait_results();
+    if (fills_counted != 0)
+      check_failed($sformatf("%0d bricks were fetched with the directory cleared", fills_counted));
     load_frame(0, 512);
     fill_latency_min = 5;
     fill_latency_max = 60;
@@ -1476,6 +1605,35 @@ module sgs_tb;
     push_box_groups(16, 0, 127, 0, 127, 0, 63);
     wait_results();
     check_status("clean frame after the cut load");
+
+    // a main reset swept across a frame that fails at its end word, with the leaf words unchanged
+    // so that a word lost inside the block changes nothing
+    idxe_ready_percent = 100;
+    index_gap_percent = 0;
+    for (int entry = 0; entry < 64; entry++)
+      frame_directory[entry] = {1'b1, 3'(entry % 8)};
+    frame_leaf[64] = leaf[64];
+    frame_leaf[65] = leaf[65];
+    for (int offset = 0; offset < 20; offset++) begin
+      send_frame(64, 2);
+      index_queue[index_queue.size() - 1].data = header_word(2, 64, 3);
+      wait_clk(offset);
+      reset_main(8);
+      wait_index();
+      check_status_except_load($sformatf("failing frame cut at cycle %0d", offset));
+      ring_write(REG_STATUS, 32'hf);
+      for (int band = 0; band < 4; band++)
+        push_box_groups(1, 0, 127, 0, 127, 16 * band, 16 * band + 15);
+      wait_results();
+      if (fills_counted != 0)
+        check_failed($sformatf("%0d bricks were fetched after a reset at cycle %0d of a failing frame", fills_counted,
+                               offset));
+      load_frame(0, 0);
+      for (int band = 0; band < 4; band++)
+        push_box_groups(1, 0, 127, 0, 127, 16 * band, 16 * band + 15);
+      wait_results();
+    end
+    check_status("after the swept resets");
     check_counters("main reset");
   endtask
 

@@ -74,6 +74,16 @@ package sgs_tb_pkg;
     return int'(random_word() % 100) < percent;
   endfunction
 
+  // data driven while valid is low, from its own generator so that stimulus stays the same
+  longint unsigned idle_state = 64'h2545_f491_4f6c_dd1d;
+
+  function automatic logic [31:0] idle_word();
+    idle_state = idle_state ^ (idle_state << 13);
+    idle_state = idle_state ^ (idle_state >> 7);
+    idle_state = idle_state ^ (idle_state << 17);
+    return idle_state[47:16];
+  endfunction
+
   // brick memory seen on the fill port
 
   logic [7:0] memory_override [longint];
