@@ -12,7 +12,7 @@ all: place
 # checks that run on every landing
 test: ci
 
-ci: ci-function ci-flow ci-early ci-floorplan
+ci: ci-function four-state ci-flow ci-early ci-floorplan vt-mix
 
 ci-function:
 	$(SIGNOFF) run signoff/sgs.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out build/signoff/ci-function

@@ -80,6 +80,10 @@ active low, and each instance may be reset alone.
      - 4 ``ring_clk`` cycles
      - frames taken from the fourth ``ring_clk`` edge after release
 
+At power-up ``rst_n`` must stay low until ``ring_rst_n`` has been low for 4 ``ring_clk`` cycles,
+since the main domain takes its copy of enable and base from the ring domain. Both resets
+asserted together by the power-on reset and released in any order meet this.
+
 ``rst_n`` is also the ARESETn of the instance's fill port. The NoC side of that port must be reset
 with it, so that no read outlives a reset.
 

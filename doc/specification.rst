@@ -438,6 +438,11 @@ for the synchronous resets and the clock-gated banks, whose enables are held hig
 ``rst_n`` is also the fill port's ARESETn, so reads that were outstanding end with the reset on
 both sides of the port.
 
+At power-up the ring domain's state is unknown until its own reset has acted, and the main copy of
+enable and base is taken from it. ``rst_n`` must therefore stay low at power-up until
+``ring_rst_n`` has been low for at least its minimum length. Later resets of either domain may come
+alone and in any order.
+
 Enable and base after a reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

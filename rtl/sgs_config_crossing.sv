@@ -51,13 +51,15 @@ module sgs_config_crossing (
   assign capture = request_synced ^ acknowledge;
 
   always_ff @(posedge clk) begin
+    acknowledge <= request_synced;
+  end
+
+  always_ff @(posedge clk) begin
     if (rst) begin
-      acknowledge <= request_synced;
       enable <= 1'b0;
       base <= '0;
       base_valid <= 1'b0;
     end else if (capture) begin
-      acknowledge <= request_synced;
       enable <= bundle_hold[30];
       base <= bundle_hold[29:0];
       base_valid <= 1'b1;
