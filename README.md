@@ -26,7 +26,10 @@ no whole sign-off run has been made. Open items stand in `signoff/pending`.
 | east and west pin match | offset and layer within one track | met, `make ci-floorplan` | r02, 068a80c |
 | layers | signals M1 to M7, supply M8 and M9 | supply on M1 rails and M9 straps, no M8 yet | r02, 068a80c |
 | static IR drop | 3% per rail | not run | |
-| SLVT share | at most 25% of cells | 0% (LVT, RVT clock gates) | r02, 068a80c |
+| SLVT share | at most 25% of cells | 0% (99.8% LVT, 0.2% RVT clock gates), `make vt-mix` | r02, 068a80c |
+| unknown control outputs after reset | none | none in `make four-state` | 6c37292 |
+| bench coverage | 90% of lines and branches | passes signoff's coverage check | CI, 7ed56cb |
+| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 (default draw); 24 of 30 with `--seed 2` | 7ed56cb |
 | hit window | corners within 9 cycles of acceptance | RTL assertion holds in all twelve bench runs | bench, 41da245 |
 | throughput goal | `query_cycles * lanes / 4` at most 64 | 128.00 x 2 / 4 = 64.0 | bench workload, 41da245 |
 | size | about 50,000 placed cells | 60,197 logic cells placed at `LANES` = 2 | r01, r02 |
@@ -37,11 +40,12 @@ no whole sign-off run has been made. Open items stand in `signoff/pending`.
 
 The project needs these tools on the path: `signoff` (the project's sign-off), OpenROAD, Yosys
 with `read_slang`, Verilator and Python 3, with the ASAP7 platform of OpenROAD-flow-scripts at
-`$FLOW_HOME/platforms/asap7`. `make model` also needs rumur (Debian package `rumur`).
+`$FLOW_HOME/platforms/asap7`. `make model` also needs rumur (Debian package `rumur`), and `make four-state` needs Icarus Verilog.
 
 | command | what it does |
 |---|---|
-| `make test` | the CI checks: `signoff run --only lock,design,bench,mutants`, the flow through placement, `signoff run --early` on the placed database, and the floorplan check |
+| `make test` | the CI checks: `signoff run --only lock,design,bench,coverage,mutants`, the four-state reset simulation, the flow through placement, `signoff run --early` on the placed database, the floorplan check and the Vt-mix check |
+| `make four-state`, `make vt-mix` | the four-state reset simulation in Icarus (on the RTL as Yosys elaborates it) and the SLVT share of placed cells |
 | `make bench-local` | the twelve bench runs in Verilator, outside signoff |
 | `make model` | the two Murphi models of the cache protocol (outside CI, about four minutes) |
 | `make place`, `make flow-report` | synthesis, floorplan, power grid and placement, then timing and congestion reports |
