@@ -191,3 +191,25 @@ one-beat fills and opens a fill's ID at allocation without a separate read-addre
 handshake, so it leaves interleaved beats of two IDs, half-written ways and stray beats to
 the message model. It offers no new point while a frame start is pending. The bounds hold only at the checked size, with eight entries, eight fill
 IDs, eight sets and four ways covered by the testbench.
+
+
+Where the RTL departs from the pipeline model
+---------------------------------------------
+
+The RTL of the brick cache was written after these models passed, and it differs from the
+pipeline model in five ways. The message model's rules still hold for it, but the pipeline model
+does not follow it cycle for cycle, so the points below rest on the testbench alone.
+
+#. A hit that meets a fill write at the brick SRAMs does not stay in tag compare. It moves to
+   the miss queue holding its valid ways and replays at once. The hit window is waived for such
+   a point in any case.
+#. Ways are locked by miss-queue entries alone, not by counts. Tag compares of two points are at
+   least two cycles apart, so no victim can be chosen between a hit's compare and its read, and
+   a hit takes no lock.
+#. A waiting entry retries when an entry leaves the miss queue or a retry allocates, not on every
+   lock release.
+#. Hit and way are registered at tag compare and the allocation decision follows in the next
+   cycle. No other allocation can happen in between, so the decision still sees the tags of the
+   compare cycle.
+#. Age is the order in which miss-queue entries are created, which equals the order of
+   acceptance because the pipeline is in order.
