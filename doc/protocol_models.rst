@@ -196,9 +196,8 @@ IDs, eight sets and four ways covered by the testbench.
 Where the RTL departs from the pipeline model
 ---------------------------------------------
 
-The RTL of the brick cache was written after these models passed, and it differs from the
-pipeline model in five ways. The message model's rules still hold for it, but the pipeline model
-does not follow it cycle for cycle, so the points below rest on the testbench alone.
+The RTL of the brick cache differs from the pipeline model in five ways. Neither model was
+changed to follow these points, so they rest on the testbench alone.
 
 #. A hit that meets a fill write at the brick SRAMs does not stay in tag compare. It moves to
    the miss queue holding its valid ways and replays at once. The hit window is waived for such
