@@ -24,7 +24,9 @@ ci-floorplan: build/sgs/3_place.odb
 	openroad -exit -no_init -threads $(FLOW_THREADS) scripts/check_floorplan.tcl
 
 # whole sign-off from a clean checkout
-signoff: place
+signoff: gds
+	$(MAKE) scan-shift four-state
+	$(MAKE) vt-mix OWN_VT_MIX_ODB=build/sgs/final.odb
 	$(SIGNOFF) run signoff/sgs.toml -j $(SIGNOFF_JOBS)
 
 clean:

@@ -83,3 +83,47 @@ proc check_constrained {stage} {
     error "$stage: check_setup found [llength $faults] faults, for example [lrange $faults 0 4]"
   }
 }
+
+# spread of the clock arrival over the register and macro clock pins at one
+# corner, and the widest offset of a port register from the mean
+proc report_clock_arrivals {clock corner} {
+  set times {}
+  sta::worst_slack_cmd max
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set latest ""
+    set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+    while {[$paths has_next]} {
+      set arrival [expr {[[$paths next] arrival] * 1e12}]
+      if {$latest eq "" || $arrival > $latest} {
+        set latest $arrival
+      }
+    }
+    $paths finish
+    if {$latest ne ""} {
+      dict set times [get_full_name $pin] $latest
+    }
+  }
+  set values [dict values $times]
+  set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  set low [tcl::mathfunc::min {*}$values]
+  set high [tcl::mathfunc::max {*}$values]
+
+  set data_ports [get_ports -filter "direction == input" {idx* ringw_* pt_* res_* fill_* scan_in*}]
+  set port_registers {}
+  foreach pin [get_fanout -from $data_ports -endpoints_only -flat] {
+    lappend port_registers [get_full_name [get_cells -of_objects $pin]]
+  }
+  foreach pin [get_fanin -to [get_ports -filter "direction == output" *] -startpoints_only -flat] {
+    lappend port_registers [get_full_name [get_cells -of_objects $pin]]
+  }
+  set offset 0.0
+  set count 0
+  dict for {name time} $times {
+    set cell [regsub {/[^/]*$} $name ""]
+    if {$cell ni $port_registers} continue
+    incr count
+    set offset [expr {max($offset, abs($time - $mean))}]
+  }
+  puts [format "clock %s at %s: %d pins, arrival %.1f to %.1f ps, mean %.1f, spread %.1f; %d port registers within %.1f ps of the mean" \
+    $clock $corner [llength $values] $low $high $mean [expr {$high - $low}] $count $offset]
+}

@@ -24,12 +24,17 @@ define flow_openroad
 	@cat $(FLOW_LOGS)/$(1).time
 endef
 
-.PHONY: synth floorplan place flow-report ci-flow
+.PHONY: synth floorplan place scan cts groute route gds flow-report ci-flow
 
 synth: $(FLOW_BUILD)/synth.v
 floorplan: $(FLOW_BUILD)/1_floorplan.odb
 place: $(FLOW_BUILD)/3_place.odb
 ci-flow: $(FLOW_BUILD)/3_place.odb
+scan: $(FLOW_BUILD)/4_scan.odb
+cts: $(FLOW_BUILD)/5_cts.odb
+groute: $(FLOW_BUILD)/6_groute.odb
+route: $(FLOW_BUILD)/7_route.odb
+gds: $(FLOW_BUILD)/final.gds
 
 $(FLOW_BUILD)/synth.v: flow/synth.tcl flow/platform.tcl design.json $(FLOW_RTL)
 	@mkdir -p $(FLOW_LOGS)
@@ -48,6 +53,43 @@ $(FLOW_BUILD)/2_pdn.odb: $(FLOW_BUILD)/1_floorplan.odb flow/pdn.tcl $(FLOW_COMMO
 
 $(FLOW_BUILD)/3_place.odb: $(FLOW_BUILD)/2_pdn.odb flow/place.tcl $(FLOW_COMMON) $(FLOW_SDC)
 	$(call flow_openroad,place)
+
+$(FLOW_BUILD)/4_scan.odb: $(FLOW_BUILD)/3_place.odb flow/scan.tcl $(FLOW_COMMON) $(FLOW_SDC)
+	$(call flow_openroad,scan)
+
+$(FLOW_BUILD)/5_cts.odb: $(FLOW_BUILD)/4_scan.odb flow/cts.tcl flow/corners.tcl flow/checks.tcl $(FLOW_SDC)
+	$(call flow_openroad,cts)
+
+$(FLOW_BUILD)/6_groute.odb: $(FLOW_BUILD)/5_cts.odb flow/groute.tcl flow/corners.tcl flow/checks.tcl $(FLOW_SDC)
+	$(call flow_openroad,groute)
+
+$(FLOW_BUILD)/7_route.odb: $(FLOW_BUILD)/6_groute.odb flow/droute.tcl flow/platform.tcl
+	$(call flow_openroad,droute)
+
+$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/7_route.odb flow/final.tcl flow/platform.tcl flow/checks.tcl
+	$(call flow_openroad,final)
+
+# the layer map's LEF paths count from the DEF's folder, so the run-time copy
+# names them in full, or the stream loses its vias with a warning only
+FLOW_KIT := $(FLOW_HOME)/platforms/asap7
+FLOW_KLAYOUT_LEFS := $(FLOW_KIT)/lef/asap7_tech_1x_201209.lef \
+  $(FLOW_KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(FLOW_KIT)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  $(FLOW_KIT)/lef/fakeram_256x128.lef $(FLOW_KIT)/lef/fakeram_256x64.lef
+FLOW_CELL_GDS := $(FLOW_KIT)/gds/asap7sc7p5t_28_L_220121a.gds $(FLOW_KIT)/gds/asap7sc7p5t_28_R_220121a.gds
+
+$(FLOW_BUILD)/klayout.lyt: $(FLOW_KIT)/KLayout/asap7.lyt
+	@sed -e 's|<lef-files>.*</lef-files>|$(foreach lef,$(FLOW_KLAYOUT_LEFS),<lef-files>$(lef)</lef-files>)|' $< > $@
+
+# the SRAMs are abstracts without a layout
+$(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/klayout.lyt
+	@echo "flow: gds"
+	@GDS_ALLOW_EMPTY='fakeram.*' /usr/bin/time -f "gds: %e s, %M kB" -o $(FLOW_LOGS)/gds.time \
+	  klayout -zz -rd design_name=sgs -rd in_def=$(FLOW_BUILD)/final.def \
+	  -rd in_files="$(FLOW_CELL_GDS)" -rd seal_file="" -rd out_file=$@ \
+	  -rd tech_file=$(FLOW_BUILD)/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(FLOW_LOGS)/gds.log 2>&1 \
+	  || { tail -n 20 $(FLOW_LOGS)/gds.log; exit 1; }
+	@cat $(FLOW_LOGS)/gds.time
 
 flow-report: $(FLOW_BUILD)/3_place.odb flow/report.tcl
 	$(call flow_openroad,report)

@@ -38,3 +38,13 @@ reached.
      - not run
      - 60,197
      - :doc:`r02_first_placement`
+   * - r03
+     - see record
+     - global route (detailed route unfinished)
+     - -53.9
+     - -6,301
+     - -111.8 (not repaired)
+     - 0
+     - 3,083 after the first optimization pass
+     - 62,454
+     - :doc:`r03_scan_cts_groute`

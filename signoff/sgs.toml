@@ -49,3 +49,11 @@ reason = "every fill reads a whole 1 KB brick from a 1 KB-aligned base"
 what = "constant_output"
 names = ["fill_arlen", "fill_arsize", "fill_arburst"]
 reason = "every fill is one 32-beat INCR burst of 32-byte beats"
+
+# scan
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flops are swapped for scan flops and stitched into eight chains after placement, so the synthesized netlist has neither"

@@ -9,8 +9,10 @@ arrayed by the SoC as eight abutted instances. The specification is in [doc/](do
 
 ![placed sgs, units coloured](runs/r02_place.png)
 
-The design is **not signed off**. It is placed, not yet scanned, clock-tree built or routed, and
-no whole sign-off run has been made. Open items stand in `signoff/pending`.
+The design is **not signed off**. The flow reaches global route with scan chains and a clock
+tree; detailed routing has not finished, and no whole sign-off run has been made. The clock tree
+misses its insertion and skew targets and hold is not repaired (runs/r03). Open items stand in
+`signoff/pending`.
 
 ## Targets and results
 
@@ -18,8 +20,10 @@ no whole sign-off run has been made. Open items stand in `signoff/pending`.
 |---|---|---|---|
 | main clock setup | 943 ps | +0.68 ps worst slack, TNS 0, placed, ideal clocks, 5% OCV | r02, 068a80c |
 | ring clock setup | 10 ns | +3,804 ps, placed | r02, 068a80c |
-| hold at FF | 8 ps uncertainty | not run | |
-| clock tree | insertion 350 ps, skew 80 ps | not built | |
+| hold at FF | 8 ps uncertainty | -111.8 ps at global route, not repaired | r03 |
+| clock tree | insertion 350 ps, skew 80 ps, port registers within 40 ps of the mean | 390.7 to 514.3 ps at SS (123.6 ps spread), port registers within 63.9 ps | r03 |
+| main clock setup after the tree | 943 ps | -53.9 ps at global route | r03 |
+| scan | eight chains, every flop | 7 x 1,446 on `clk`, 335 on `ring_clk`; `make scan-shift` passes | r03 |
 | port budgets | 330 ps pass-through inside, 425 south, 520 north, 4 ns ring | met at placement (worst +0.86 ps, `idxw_ready`) | r02, 068a80c |
 | outline | 54% start, 1.6:1 | 54%, 249.696 x 157.680 um die | r02, 068a80c |
 | keep-out | 15 x 15 um north-east, no cells, no M1 to M4 | in place, held by `make ci-floorplan` | r02, 068a80c |
@@ -49,6 +53,9 @@ with `read_slang`, Verilator and Python 3, with the ASAP7 platform of OpenROAD-f
 | `make bench-local` | the twelve bench runs in Verilator, outside signoff |
 | `make model` | the two Murphi models of the cache protocol (outside CI, about four minutes) |
 | `make place`, `make flow-report` | synthesis, floorplan, power grid and placement, then timing and congestion reports |
+| `make scan`, `make cts`, `make groute`, `make route`, `make gds` | the later stages, each from the previous checkpoint |
+| `make scan-shift` | shifts a pattern through every scan chain of the scanned netlist (Icarus) |
+| `make signoff` | every stage to GDS, the project's own checks, and the whole `signoff run` |
 | `python3 tests/test_ref.py` | the reference model's self-check |
 
 CI runs `.ci/run`, which calls `make test`. Build output goes to `build/`.
