@@ -40,7 +40,7 @@ reached.
      - :doc:`r02_first_placement`
    * - r03
      - see record
-     - global route (detailed route unfinished)
+     - global route (detailed route stopped in its second optimization pass)
      - -53.9
      - -6,301
      - -111.8 (not repaired)

@@ -3,8 +3,8 @@ Scan, clock tree and global route
 
 The flow of commit "Add scan, clock-tree and routing stages" was run at 8 threads from synthesis
 of the RTL at commit "Add the four-state reset simulation and the Vt-mix check" (``LANES`` = 2).
-Placement, scan, clock tree and global route finished. Detailed routing was started and had not
-finished when these figures were taken. Timing below is from two corners loaded together (SS for
+Placement, scan, clock tree and global route finished. Detailed routing was stopped in its
+second optimization pass, before it converged. Timing below is from two corners loaded together (SS for
 setup, FF for hold), so hold is the worse of the two.
 
 .. list-table::

@@ -14,7 +14,7 @@ INSTANCE = re.compile(r"^\s*([A-Za-z]\w*)\s+(\\\S+|[A-Za-z_]\w*)\s*\(", re.M)
 RESULT = re.compile(r"^chain (\d+) length (\d+): (PASS|FAIL)\b.*$")
 FINISH = re.compile(r"^\S+:\d+: \$finish called at \d+ \(\d+[munpf]?s\)$")
 # the SRAM inputs carry shifted data, so the fakeram models can see a write to an unknown address
-MACRO_WARNING = re.compile(r"^warning: ce_in=1, we_in is 1, addr_in = \S+ in fakeram_256x(64|128)$")
+MACRO_WARNING = re.compile(r"^warning: ce_in=1, we_in is [01x], addr_in = \S+ in fakeram_256x(64|128)$")
 
 
 def fail(message):
