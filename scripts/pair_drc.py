@@ -56,7 +56,9 @@ def markers(path):
 
 gds_path = require(os.environ["PAIR_GDS"])
 lef_path = require(os.environ["PAIR_LEF"])
-work = os.environ["PAIR_WORK"]
+# the deck resolves a relative report path from its own folder, which is the
+# work folder itself, so every path handed to it is absolute
+work = os.path.abspath(os.environ["PAIR_WORK"])
 threads = int(os.environ.get("PAIR_THREADS", "2"))
 deck_path = require(os.path.join(os.environ["FLOW_HOME"], "platforms/asap7/drc/asap7.lydrc"))
 os.makedirs(work, exist_ok=True)
