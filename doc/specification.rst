@@ -543,8 +543,21 @@ on VSS in OpenROAD's static analysis of the placed block (runs/r05). The M9 pair
 at most 10.5 um apart, with at least one pair over every channel, and the stacks are four cuts
 wide. Neighbouring pairs face each other with the same net (VDD VSS, VSS VDD), and each M8 strap
 runs only between two facing M9 straps of its own net, because pdngen does not stack a rail's vias
-through an M8 strap of the other net. The block's supply pins are its M9 straps, which stand clear
-of the west and east edges (3.2 um and 4.2 um) so that abutted copies keep M9 spacing.
+through an M8 strap of the other net.
+
+The rails of a 12 um pin channel between two brick SRAM columns end at the macros, so they meet
+only the straps over the channel. With one pair in its middle, sign-off's static analysis of the
+routed block put every point over 3% in these channels, at rail ends up to 7.5 um from their stack
+and beside clock buffers (3.2% on VDD and 3.9% on VSS, runs/r07). Each such channel therefore holds
+two pairs in the same order (VDD VSS VDD VSS or its mirror), whose straps stand 2.7 um apart, the
+least that keeps M9's 1 um spacing beside a long edge (M9.S.8): each rail is fed at two points per
+net, no point of it lies more than 4.7 um from a stack of its net, and two stacks share its
+current. The stacks' M2 pads are lengthened along the rail to give the outer V1 cuts a 20 nm M2 end
+cap, since pdngen's pads end 2 nm past them and a signal V1 on the next track then broke the corner
+spacing for cuts without an end cap (V1.S.3, runs/r07).
+
+The block's supply pins are its M9 straps, which stand clear of the west and east edges (3.2 um
+and 4.2 um) so that abutted copies keep M9 spacing.
 
 Clock tree
 ~~~~~~~~~~

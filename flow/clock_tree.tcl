@@ -111,8 +111,9 @@ foreach net [list $gate_net $trunk_net [[$block findBTerm ring_clk] getNet]] {
 foreach net [list $trunk_net [[$block findBTerm ring_clk] getNet]] {
   lappend local_nets [$net getName]
 }
+# leaf clusters at most 20 um across, as for the stock tree (flow/cts.tcl)
 clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer \
-  -sink_clustering_enable -repair_clock_nets -clk_nets [join $local_nets]
+  -sink_clustering_enable -sink_clustering_max_diameter 20 -repair_clock_nets -clk_nets [join $local_nets]
 
 set box [[lindex [[$block findBTerm ring_clk] getBPins] 0] getBBox]
 set x [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}]

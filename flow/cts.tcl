@@ -62,6 +62,11 @@ if {$::env(FLOW_CLOCK_TREE) eq "own"} {
   source flow/clock_tree.tcl
   set_dont_use $slvt_cells
 } else {
+  # the builder's default leaf diameter of 50 um hung ten registers of a
+  # gated accumulator slot on one leaf net 50 um wide, which took 76 ps of
+  # clock slew at TT against 60 (runs/r07); with -sink_clustering_max_diameter
+  # 20, the repair_design after the tree stopped with signal 11 in two runs
+  # (runs/r08), so the stock tree keeps the default
   clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer \
     -sink_clustering_enable -balance_levels -repair_clock_nets
   set_dont_use $slvt_cells

@@ -37,11 +37,13 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/groute_congestion_repair_timing.rpt
 
-# hold, at most three passes of batch repair on the routed estimate
+# hold, at most three passes of batch repair on the routed estimate, with 8 ps
+# kept at FF, since detailed routing took up to 25 ps more from the SRAMs'
+# data inputs (runs/r07)
 source flow/hold_fix.tcl
 for {set pass 1} {$pass <= 3} {incr pass} {
   estimate_parasitics -global_routing
-  if {[fix_hold 5.0 BUFx2_ASAP7_75t_L 9.0 20.0 10.0] == 0} {
+  if {[fix_hold 8.0 BUFx2_ASAP7_75t_L 9.0 20.0 10.0] == 0} {
     break
   }
   global_route -start_incremental

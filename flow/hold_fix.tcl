@@ -3,13 +3,13 @@
 # next endpoint, which took minutes a buffer on the global route of this block,
 # so each pass here inserts delay cells at every failing endpoint at once and
 # leaves the routing update to the caller
-proc fix_hold {margin cell delay_ff delay_ss setup_reserve} {
+proc fix_hold {margin cell delay_ff delay_ss setup_reserve {corner ff}} {
   set inserted 0
   set skipped {}
   set endpoints 0
   # read every endpoint before the first edit, which invalidates the paths
   set failing {}
-  foreach path [find_timing_paths -path_delay min -corner ff -group_path_count 100000 -endpoint_path_count 1 -slack_max $margin] {
+  foreach path [find_timing_paths -path_delay min -corner $corner -group_path_count 100000 -endpoint_path_count 1 -slack_max $margin] {
     set pin [get_property $path endpoint]
     lappend failing [list [get_full_name $pin] [get_property $pin is_port] [get_property $path slack]]
   }
@@ -34,8 +34,8 @@ proc fix_hold {margin cell delay_ff delay_ss setup_reserve} {
       incr inserted
     }
   }
-  puts [format "hold fix: %d endpoints below %.1f ps, %d delay cells inserted, %d endpoints limited by setup or on ports" \
-    $endpoints $margin $inserted [llength $skipped]]
+  puts [format "hold fix: %s, %d endpoints below %.1f ps, %d delay cells inserted, %d endpoints limited by setup or on ports" \
+    $corner $endpoints $margin $inserted [llength $skipped]]
   foreach name [lrange $skipped 0 19] {
     puts "hold fix: limited $name"
   }

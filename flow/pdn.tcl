@@ -50,26 +50,42 @@ proc spread_pairs {low high} {
 # M9 pairs at most 10.5 um apart, from 3.3 um inside each SRAM column to
 # stay clear of its signal pins, and at least one over the rows of every
 # channel, because its short rails meet no other strap
-set centers {}
+# a pin channel between two SRAM columns, 10 to 20 um wide, holds the SRAMs'
+# pin logic and the clock buffers that serve it; with one pair in its middle,
+# its rails reached up to 7.5 um from their stack and the channels held every
+# point over 3% of drop (runs/r07), so such a channel gets two pairs, both
+# in the same order, which feed each rail at two points; their four straps
+# stand 2.7 um apart, which keeps the 1 um that M9 needs beside a long edge
+# (M9.S.8)
+set pairs {}
 set open_start $core_left
 foreach column [concat $columns [list [list $core_right $core_right]]] {
   lassign $column left right
-  if {$left - $open_start >= 6.0} {
-    lappend centers {*}[spread_pairs [expr {$open_start + 4.3}] [expr {$left - 4.3}]]
+  set open_width [expr {$left - $open_start}]
+  if {$open_width >= 10.0 && $open_width < 20.0} {
+    set middle [expr {($open_start + $left) / 2}]
+    lappend pairs [list [expr {$middle - 2.7}] 2.7 same] [list [expr {$middle + 2.7}] 2.7 next]
+  } elseif {$open_width >= 6.0} {
+    foreach center [spread_pairs [expr {$open_start + 4.3}] [expr {$left - 4.3}]] {
+      lappend pairs [list $center 3.0 next]
+    }
   }
   if {$right > $left} {
-    lappend centers {*}[spread_pairs [expr {$left + 3.3}] [expr {$right - 3.3}]]
+    foreach center [spread_pairs [expr {$left + 3.3}] [expr {$right - 3.3}]] {
+      lappend pairs [list $center 3.0 next]
+    }
   }
   set open_start [expr {max($open_start, $right)}]
 }
 
 # the pairs alternate in order (VDD VSS, VSS VDD, ...), so that facing
-# straps of neighbouring pairs carry the same net and M8 can join them
+# straps of neighbouring pairs carry the same net and M8 can join them; the
+# first pair of a pin channel keeps its order for the second
 set strap_width 1.6
-set strap_step 3.0
 set vertical_straps {}
 set first POWER
-foreach center $centers {
+foreach pair $pairs {
+  lassign $pair center strap_step order
   set low [expr {$center - $strap_step / 2}]
   add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing [expr {$strap_step - $strap_width}] \
     -pitch [expr {$core_right - $core_left}] -number_of_straps 1 -offset [expr {$low - $core_left}] \
@@ -79,7 +95,9 @@ foreach center $centers {
     lappend vertical_straps [list $net \
       [expr {round(($position - $strap_width / 2) * $dbu)}] [expr {round(($position + $strap_width / 2) * $dbu)}]]
   }
-  set first [expr {$first eq "POWER" ? "GROUND" : "POWER"}]
+  if {$order eq "next"} {
+    set first [expr {$first eq "POWER" ? "GROUND" : "POWER"}]
+  }
 }
 
 # the stacks keep a wider cut pitch than pdngen's default, which breaks the
@@ -93,6 +111,42 @@ define_pdn_grid -name sram -macro -cells {fakeram_256x128 fakeram_256x64} -volta
 add_pdn_connect -grid sram -layers {M4 M9} -cut_pitch {0.114 0.114} -max_columns 4
 
 pdngen
+
+# pdngen's V1 cuts in the stacks on the rails end 2 nm inside their M2 pad,
+# and a signal V1 on the next M2 track then breaks the corner spacing for
+# cuts without an M2 end cap (V1.S.3, 42 markers in runs/r07); each pad is
+# lengthened along the rail to give its outer cuts an end cap of 20 nm
+set m1 [$tech findLayer M1]
+set m2 [$tech findLayer M2]
+set end_cap [expr {round(0.020 * $dbu)}]
+set lengthened 0
+foreach net {VDD VSS} {
+  set pad_wire [odb::dbSWire_create [$block findNet $net] ROUTED]
+  foreach swire [[$block findNet $net] getSWires] {
+    if {$swire eq $pad_wire} continue
+    foreach wire [$swire getWires] {
+      if {![$wire isVia]} continue
+      set via [$wire getBlockVia]
+      if {$via eq "NULL" || [$via getBottomLayer] ne $m1} continue
+      lassign [$wire getViaXY] x y
+      set cut_left {}
+      set cut_right {}
+      foreach box [$via getBoxes] {
+        if {[[$box getTechLayer] getName] ne "V1"} continue
+        lappend cut_left [$box xMin]
+        lappend cut_right [$box xMax]
+      }
+      foreach box [$via getBoxes] {
+        if {[$box getTechLayer] ne $m2} continue
+        odb::dbSBox_create $pad_wire $m2 \
+          [expr {$x + min([$box xMin], [tcl::mathfunc::min {*}$cut_left] - $end_cap)}] [expr {$y + [$box yMin]}] \
+          [expr {$x + max([$box xMax], [tcl::mathfunc::max {*}$cut_right] + $end_cap)}] [expr {$y + [$box yMax]}] STRIPE
+        incr lengthened
+      }
+    }
+  }
+}
+puts "pdn: $lengthened M2 pads of the rail stacks lengthened"
 
 # M8 straps join each pair of facing M9 straps. pdngen cannot build them,
 # because an M8 strap over the rails blocks every stack of the other net
@@ -188,7 +242,7 @@ for {set row 0} {$row < $strap_rows} {incr row} {
     }
   }
 }
-puts "pdn: [llength $centers] M9 pairs, $strap_count M8 straps, $left_out left out"
+puts "pdn: [llength $pairs] M9 pairs, $strap_count M8 straps, $left_out left out"
 
 check_supply_pins pdn
 

@@ -126,9 +126,13 @@ while {$removed} {
     set output [$inst findITerm Y]
     set net [$output getNet]
     if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} continue
-    odb::dbInst_destroy $inst
-    if {$net ne "NULL"} {
-      odb::dbNet_destroy $net
+    # deleted through the timing network, which keeps the timer's graph in
+    # step; destroying them in the database alone left a stale pin that
+    # crashed the next repair_design (signal 11 in the r08 tree stage)
+    set net_name [expr {$net eq "NULL" ? "" : [$net getName]}]
+    delete_instance [sta::find_instance [$inst getName]]
+    if {$net_name ne ""} {
+      delete_net [sta::find_net $net_name]
     }
     incr dead_buffers
     set removed 1
