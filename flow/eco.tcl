@@ -1,13 +1,21 @@
+# ECO on the routed block: slew, setup and hold repair on the extracted
+# parasitics, legalization of the new and resized cells only, and a reroute of
+# every net whose pins changed or moved and of every net that the router left
+# with a fault
+set ::flow_corners {ss tt ff}
+set ::flow_slvt_logic 1
 source flow/corners.tcl
 source flow/checks.tcl
 source flow/hold_fix.tcl
 set build $::env(FLOW_BUILD)
 set reports $build/reports
 file mkdir $reports
+set eco_route_iterations 12
 
 read_db $build/7_route.odb
+# repair may swap a logic cell to its SLVT twin, which has the same layout
+# apart from the implant, so that the swap needs no new routing
 set_dont_use $dont_use_cells
-set_dont_use $slvt_cells
 set ::clock_tree_built 1
 read_sdc constraints/sgs_func.sdc
 source $platform_dir/setRC.tcl
@@ -16,102 +24,171 @@ set_global_routing_layer_adjustment M2-M7 0.25
 set_global_routing_layer_adjustment M2 0.55
 set_global_routing_layer_adjustment M3 0.35
 
-# extracted parasitics of the routed block, for both corners
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $reports/eco_before.spef
-read_spef -corner ss $reports/eco_before.spef
-read_spef -corner ff $reports/eco_before.spef
-report_worst_slack -max
-report_tns -max
-report_worst_slack -min
-report_tns -min
-
-# hold: delay cells at each failing endpoint, on the extracted timing
-set block [ord::get_db_block]
-set locations {}
-foreach inst [$block getInsts] {
-  dict set locations [$inst getName] [$inst getLocation]
-}
-set endpoints {}
-foreach path [find_timing_paths -path_delay min -corner ff -group_path_count 100000 -endpoint_path_count 1 -slack_max 2.0] {
-  set pin [get_property $path endpoint]
-  if {![get_property $pin is_port]} {
-    lappend endpoints [get_full_name $pin]
+# parasitics of the routed block, from flow/eco_extract.tcl; the kit has one
+# set of extraction rules, so every corner reads the same file
+proc eco_timing {spef} {
+  foreach corner $::flow_corners {
+    read_spef -corner $corner $spef
   }
+  report_worst_slack -max
+  report_tns -max
+  foreach corner $::flow_corners {
+    set worst {}
+    foreach path [find_timing_paths -path_delay min -corner $corner -group_path_count 1] {
+      lappend worst [get_property $path slack]
+    }
+    puts "eco: worst hold slack at $corner [tcl::mathfunc::min {*}$worst]"
+  }
+  report_tns -min
+  report_check_types -max_slew -max_capacitance -violators
 }
-set old_nets {}
-foreach name $endpoints {
-  lappend old_nets [get_full_name [get_nets -of_objects [get_pins $name]]]
+eco_timing $reports/eco_before.spef
+
+# the database before the edits: each cell's place and master, each net's pins
+set block [ord::get_db_block]
+# a cell's layout, the same for its LVT, RVT and SLVT twins
+proc footprint {inst} {
+  regsub {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] {} name
+  return $name
 }
-# nets that the router left with faults
+set before_cells {}
+foreach inst [$block getInsts] {
+  dict set before_cells [$inst getName] [list [$inst getLocation] [footprint $inst] [$inst getOrient]]
+}
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+set before_nets {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  dict set before_nets [$net getName] [net_pins $net]
+}
+
+# nets that the router left with a fault
+set fault_nets {}
 set route_faults 0
 set report [open $reports/route_drc.rpt r]
 while {[gets $report line] >= 0} {
   if {[regexp {^\s*srcs:\s*(.*)$} $line -> sources]} {
     incr route_faults
     foreach source $sources {
-      regsub {^net:} $source {} name
-      lappend old_nets $name
+      if {[regsub {^net:} $source {} name]} {
+        dict set fault_nets $name 1
+      }
     }
   }
 }
 close $report
-puts "eco: $route_faults routing faults left by the router"
+puts "eco: $route_faults routing faults left by the router, on [dict size $fault_nets] nets"
 
 global_route -start_incremental
-set inserted [fix_hold 2.0 BUFx2_ASAP7_75t_L 9.0 20.0 10.0]
 
-if {$inserted > 0 || $route_faults > 0} {
-  detailed_placement
-  optimize_mirroring
-  global_connect
+# slew and capacitance on the extracted wires, then setup, then hold at the
+# fast and the typical corner; hold keeps 6 ps at FF, since the abutted pair's
+# flat timing read hold inside a block a few ps worse than the block alone
+repair_design
+repair_timing -setup -setup_margin 3 -skip_pin_swap
+# a second pass at FF takes what the first one's estimate of a delay cell left
+set inserted [fix_hold 6.0 BUFx2_ASAP7_75t_L 9.0 20.0 8.0 ff]
+incr inserted [fix_hold 6.0 BUFx2_ASAP7_75t_L 9.0 20.0 8.0 ff]
+incr inserted [fix_hold 2.0 BUFx2_ASAP7_75t_L 12.0 20.0 8.0 tt]
 
-  # the router keeps a net's wires unless they are destroyed: every net whose
-  # pins were split or moved is routed again
-  set touched {}
-  foreach name $old_nets {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched $name $net
+# legalize only what changed: every cell that kept its place and footprint
+# is locked, so that the legalizer moves no routed cell
+set locked 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before_cells $name] && [$inst getPlacementStatus] eq "PLACED"} {
+    lassign [dict get $before_cells $name] location master orient
+    if {$location eq [$inst getLocation] && $master eq [footprint $inst]} {
+      $inst setPlacementStatus LOCKED
+      incr locked
     }
   }
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $locations $name] && [dict get $locations $name] eq [$inst getLocation]} continue
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set touched [$net getName] $net
-      }
-    }
-  }
-  dict for {name net} $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-  puts "eco: [dict size $touched] nets rerouted"
 }
+puts "eco: $locked cells locked for legalization"
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus PLACED
+  }
+}
+# no optimize_mirroring here: it would flip locked, routed cells too
+global_connect
+
+# the router keeps a net's wires unless they are destroyed: every net whose
+# pins changed, whose cells moved or changed footprint, or that holds a fault
+# is routed again
+set changed_cells 0
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before_cells $name]} {
+    lassign [dict get $before_cells $name] location master orient
+    if {$location eq [$inst getLocation] && $master eq [footprint $inst] && $orient eq [$inst getOrient]} continue
+  }
+  incr changed_cells
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  if {[dict exists $fault_nets $name] ||
+      ![dict exists $before_nets $name] || [dict get $before_nets $name] ne [net_pins $net]} {
+    dict set touched $name $net
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: $inserted delay cells, $changed_cells cells new, moved or resized, [dict size $touched] nets rerouted"
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
 
-if {$inserted > 0 || $route_faults > 0} {
-  set_thread_count $::env(FLOW_ROUTE_THREADS)
-  detailed_route -output_drc $reports/eco_drc.rpt -verbose 1 -droute_end_iter 6
+# the global router leaves a guide on every net, and the detailed router, in a
+# session of its own, routes every net that has guides again over its old
+# wires: the first ECO of this block reached 2.1 million faults that way. Only
+# the nets without wires keep their guides, so the rest stay as they are.
+set guided 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  if {[$net getWire] ne "NULL"} {
+    $net clearGuides
+  } else {
+    incr guided
+  }
 }
+puts "eco: $guided nets without wires keep their guides"
+check_placement -verbose
+write_db $build/7_1_eco_placed.odb
+
+# the router's first iteration covers the whole block; the later ones only the
+# regions with faults
+set_thread_count $::env(FLOW_ROUTE_THREADS)
+detailed_route -output_drc $reports/eco_drc.rpt -verbose 1 -droute_end_iter $eco_route_iterations
+set_thread_count $::env(FLOW_THREADS)
 check_placement -verbose
 check_supply_pins eco
 write_db $build/7_1_eco.odb
 
-# timing after the repair
+# timing after the repair, extracted only now that the database is written
+define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $reports/eco_after.spef
-read_spef -corner ss $reports/eco_after.spef
-read_spef -corner ff $reports/eco_after.spef
-report_worst_slack -max
-report_tns -max
-report_worst_slack -min
-report_tns -min
+eco_timing $reports/eco_after.spef
 report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay min -group_path_count 5 -format end

@@ -70,8 +70,24 @@ $(FLOW_BUILD)/6_groute.odb: $(FLOW_BUILD)/5_cts.odb flow/groute.tcl flow/hold_fi
 $(FLOW_BUILD)/7_route.odb: $(FLOW_BUILD)/6_groute.odb flow/droute.tcl flow/platform.tcl
 	$(call flow_openroad,droute)
 
-$(FLOW_BUILD)/7_1_eco.odb: $(FLOW_BUILD)/7_route.odb flow/eco.tcl flow/hold_fix.tcl flow/corners.tcl flow/platform.tcl flow/checks.tcl $(FLOW_SDC)
-	$(call flow_openroad,eco)
+# the ECO: extraction in a session of its own, then the repair and its reroute;
+# where the router stops on a pin without an access point (DRT-1231), that
+# pin's net is routed again from the legalized ECO database
+$(FLOW_BUILD)/7_1_eco.odb: $(FLOW_BUILD)/7_route.odb flow/eco_extract.tcl flow/eco.tcl flow/eco_reroute.tcl flow/hold_fix.tcl flow/corners.tcl flow/platform.tcl flow/checks.tcl $(FLOW_SDC)
+	$(call flow_openroad,eco_extract)
+	@rm -f $@
+	@echo "flow: eco"
+	@/usr/bin/time -f "eco: %e s, %M kB" -o $(FLOW_LOGS)/eco.time \
+	  openroad -exit -no_init -threads $(FLOW_THREADS) flow/eco.tcl > $(FLOW_LOGS)/eco.log 2>&1 \
+	  || grep -q 'DRT-1231' $(FLOW_LOGS)/eco.log || { tail -n 20 $(FLOW_LOGS)/eco.log; exit 1; }
+	@if grep -E '^Error|\[ERROR' $(FLOW_LOGS)/eco.log | grep -v 'DRT-1231'; then exit 1; fi
+	@if grep -E '$(FLOW_UNMATCHED)' $(FLOW_LOGS)/eco.log; then echo "flow: eco read a constraint that matches nothing"; exit 1; fi
+	@if grep -q 'DRT-1231' $(FLOW_LOGS)/eco.log; then $(MAKE) --no-print-directory eco-reroute; fi
+	@test -f $@ || { echo "flow: the ECO wrote no database"; exit 1; }
+
+.PHONY: eco-reroute
+eco-reroute:
+	$(call flow_openroad,eco_reroute)
 
 $(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/7_1_eco.odb flow/final.tcl flow/platform.tcl flow/checks.tcl
 	$(call flow_openroad,final)

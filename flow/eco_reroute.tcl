@@ -1,0 +1,58 @@
+# second routing pass of the ECO, from the legalized ECO database, for when the
+# router stopped on a pin without an access point (DRT-1231): that pin's net
+# keeps its cells but loses its wires, every net without wires gets a guide
+# from a fresh global route, and the router runs again
+source flow/platform.tcl
+set_thread_count $::env(FLOW_THREADS)
+set build $::env(FLOW_BUILD)
+set reports $build/reports
+
+read_db $build/7_1_eco_placed.odb
+set block [ord::get_db_block]
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+set_global_routing_layer_adjustment M2 0.55
+set_global_routing_layer_adjustment M3 0.35
+
+# pins that the ECO's router named
+set pins {}
+set log [open $build/logs/eco.log r]
+while {[gets $log line] >= 0} {
+  if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin]} {
+    lappend pins $pin
+  }
+}
+close $log
+if {[llength $pins] == 0} {
+  error "eco_reroute: the ECO log names no pin without an access point"
+}
+foreach pin $pins {
+  regexp {^(.*)/([^/]+)$} $pin -> inst_name term_name
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    error "eco_reroute: no instance $inst_name"
+  }
+  set net [[$inst findITerm $term_name] getNet]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  puts "eco_reroute: $pin, net [$net getName] [llength [$net getITerms]] pins, routed again"
+}
+
+global_route -congestion_report_file $reports/eco_reroute_congestion.rpt
+set guided 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  if {[$net getWire] ne "NULL"} {
+    $net clearGuides
+  } else {
+    incr guided
+  }
+}
+puts "eco_reroute: $guided nets without wires keep their guides"
+
+set_thread_count $::env(FLOW_ROUTE_THREADS)
+detailed_route -output_drc $reports/eco_drc.rpt -verbose 1 -droute_end_iter 12
+set_thread_count $::env(FLOW_THREADS)
+check_placement -verbose
+write_db $build/7_1_eco.odb
