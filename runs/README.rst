@@ -88,3 +88,13 @@ reached.
      - 28 after the sixth iteration; 42 V1.S.3 in DRC
      - 66,178
      - :doc:`r07_first_signoff`
+   * - r08
+     - 10601b3
+     - detailed route; ECO stopped on DRT-1231, no sign-off run
+     - -21.0 extracted, before the ECO
+     - -248
+     - -37.5
+     - 0
+     - 22 after the sixth iteration
+     - 69,502
+     - :doc:`r08_grid_and_eco`

@@ -1,0 +1,100 @@
+Pin-channel grid, a fourth clock tree attempt and the ECO
+=========================================================
+
+The flow of commit 10601b3 was run from synthesis of the frozen RTL at 8 threads, with detailed
+routing at 14. Against r07 it changes the power grid (two M9 pairs in each 12 um pin channel,
+stack M2 pads lengthened for a V1 end cap, see the specification's power grid section), keeps 8 ps
+of hold at FF in global-route repair, and keeps the stock tree's default leaf diameter. Synthesis
+gave the same netlist as r07 (identical ``synth.v``), and placement and the clock tree came out
+as in r07 (the same 310.8 to 440.2 ps at SS and 3,058 hold buffers after the tree), since neither
+sees the grid. No sign-off run was made on r08.
+
+Power grid
+----------
+
+``pdn``: 31 M9 pairs (27 in r07), 183 M8 straps, 10,312 stack pads lengthened. The platform's
+KLayout deck on a stream of the grid alone showed the same rule classes as the r07 grid (M8.S.8,
+M8.W.2 and V*.AUX.2, which stock blocks also break) and no M9.S.8. ``scripts/check_floorplan.tcl``
+passed on ``2_pdn.odb``.
+
+Clock tree
+----------
+
+- The stock tree with ``-sink_clustering_max_diameter 20``, meant to split the 50 um leaf net
+  behind accumulator slot 27 that took 76 ps of clock slew at TT in r07, stopped twice in the
+  ``repair_design`` after the tree with signal 11 (a stack through
+  ``sta::dbNetwork::findFlatDbNet``). Without the option the stage ran as in r07. The stock tree
+  keeps the default.
+- The trial tree of r06 (``FLOW_CLOCK_TREE=own``, with a 20 um leaf diameter) was taken through
+  repair for the first time, from the same scan database: 385.2 to 414.5 ps at SS on the
+  placement estimate (spread 29.2 ps, port registers within 12.5 ps of the mean), and after
+  repair 379.5 to 412.0 ps, setup -12.9 ps, 2,986 hold buffers. At global route, setup stood at
+  -285.3 ps before repair and -92.9 ps after ``repair_design``, with 2,083 failing endpoints, and
+  ``repair_timing`` had not finished its first pass after 30 minutes, when it was stopped. This
+  is the fourth attempt at the tree targets; the stock tree of r07 stays in the flow.
+
+Flow
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - time (s)
+     - result
+   * - place, scan
+     - 356, 48
+     - as r07
+   * - clock tree
+     - about 660 at 4 threads
+     - clk 310.8 to 440.2 ps at SS (placement estimate), setup -0.5 ps, 3,058 hold buffers
+   * - global route
+     - 2,169
+     - no overflow; setup -83.6 ps before repair, -32.8 ps (TNS -421) after; 4,201 delay cells
+       in three hold passes; hold -33.8 ps on ``leaf_ram[0]`` ``addr_in[5]``, whose delay the
+       endpoint's setup slack did not allow
+   * - detailed route
+     - 6,054, 26.0 GB
+     - 23,718, 4,488, 4,053, 337, 121, 26 and 22 violations: 14 shorts and 8 spacing faults, all
+       but one on M3 between signal wires and the supply stacks, one M4 spacing at
+       ``leaf_ram[1]``
+   * - ECO, extraction
+     - 31
+     - extracted in a session of its own (``flow/eco_extract.tcl``)
+   * - ECO
+     - stopped
+     - see below
+
+The 22 router faults lie where r07's did: at the M3 landing pads of the rail stacks, in the dense
+accumulator logic at x = 30 to 80 um, y = 10 to 30 um.
+
+ECO
+---
+
+Before the ECO, on the extracted routing: setup -21.0 ps at SS (TNS -248), hold -37.5 ps at FF,
+-10.9 ps at TT, -3.1 ps at SS. ``repair_design`` added 2 buffers; ``repair_timing``, allowed SLVT
+twins in the ECO, swapped 42 cells to SLVT and reached +3.3 ps on its estimate; two hold passes
+at FF put 352 and 70 delay cells at the endpoints under 6 ps, nine of them further up the path
+where the endpoint lacked setup slack (``flow/hold_fix.tcl``), and the pass at TT found nothing
+under 2 ps. 426 cells were new, moved or resized; only they were legalized, and 762 nets lost
+their wires. The router's first iteration over them reached 3,936 violations at 90% and then
+stopped with DRT-1231 (``slot[60].sum[5]_reg/SE`` has no access point), on the scan-enable net,
+which the ECO had not touched. ``flow/eco_reroute.tcl`` routes such a net again from the
+legalized ECO database; its run had not finished when this record was written.
+
+Three faults of the ECO stage were found on the way, on the r07 database:
+
+- ``optimize_mirroring`` after the legalization flipped 26,669 locked cells and sent 45,212 nets
+  back to the router. It was taken out.
+- In a session of its own, the detailed router routes every net that has a global-route guide,
+  over its old wires. The ECO now clears the guides of every net that keeps its wires.
+- ``extract_parasitics`` re-encodes the wires that it measures (3.34 million wire entries before,
+  0.61 million after, on every one of r07's 66,940 nets). After the ECO had extracted in its own
+  session, the router's first iteration met 979,058 faults in the unchanged routing, with SLVT
+  swaps undone too; with the extraction moved to a session of its own, the first iteration on
+  r08 met 1,598 at 30% of the block instead. The ECO now reads that session's SPEF and extracts
+  again only after it has written its database.
+
+Own checks on this run: ``scripts/check_floorplan.tcl`` on ``2_pdn.odb``. Not done: the ECO's
+reroute to the end, the final database and GDS, the views, the project's own checks on them, and a
+whole sign-off run.

@@ -14,9 +14,12 @@ in every cycle") and the outline is fixed at a 249.696 x 157.680 um die. The fro
 routed and taken through a whole `signoff run` in `func` and `shift` (runs/r07), which ended
 SIGNOFF FAIL: detailed routing left 28 faults, setup misses by 8.6 ps at SS and hold by 17.9 ps at
 FF, the clock tree misses its insertion, skew and port-register targets, and the static IR drop is
-3.2% and 3.9% against 3%. The ECO stage that should repair the last faults was stopped in its
-reroute. Open items stand in `signoff/pending`. Later RTL changes need a reason from a report, a
-review or a failing test.
+3.2% and 3.9% against 3%. The next run (runs/r08) feeds the pin-channel rails from two M9 pairs
+and caps the stack cuts against the V1.S.3 markers; it routed with 22 faults, and its ECO, now
+free of three faults of its own (see the record), stopped on a pin without an access point and is
+being routed again. No sign-off run has been made on r08, so every sign-off figure below is still r07's.
+Open items stand in `signoff/pending`. Later RTL changes need a reason from a report, a review or
+a failing test.
 
 ## Targets and results
 
@@ -24,8 +27,8 @@ review or a failing test.
 |---|---|---|---|
 | main clock setup | 943 ps | -8.6 ps worst slack, 14 endpoints, extracted, sign-off | r07, 1248c6e |
 | hold | 8 ps uncertainty, every corner | -17.9 ps at FF (119 endpoints), -0.09 ps at TT, sign-off | r07, 1248c6e |
-| clock tree | insertion 350 ps, skew 80 ps, port registers within 40 ps of the mean | clk 295.0 to 461.2 ps at SS extracted, port registers within 103.1 ps (`make clock-check`); missed after three attempts | r07, 1248c6e; r06 |
-| routing | no violation | 28 after six router iterations (M3 shorts and spacing to supply stacks) | r07, 1248c6e |
+| clock tree | insertion 350 ps, skew 80 ps, port registers within 40 ps of the mean | clk 295.0 to 461.2 ps at SS extracted, port registers within 103.1 ps (`make clock-check`); missed after four attempts (the trial tree met skew and port registers on placement but failed setup at global route) | r07, 1248c6e; r06; r08 |
+| routing | no violation | 28 after six router iterations (M3 shorts and spacing to supply stacks); 22 in r08, ECO reroute not finished | r07, 1248c6e; r08, 10601b3 |
 | DRC | clean | 42 V1.S.3 markers in the windows checked | r07, 1248c6e |
 | scan | eight chains, every flop | 7 x 1,446 on `clk`, 335 on `ring_clk`, ordered along the tree; `make scan-shift` passes on the final database | r07, 1248c6e |
 | port budgets and pass-through (R8) | 330 ps inside west and east, 4 ns ring | abutted pair at every corner: index bus setup +344.4 ps and hold +149.7 ps at SS flat, ring +9,641.7 ps and +115.4 ps | r07, 1248c6e |
@@ -42,7 +45,7 @@ review or a failing test.
 | throughput goal | `query_cycles * lanes / 4` at most 64 | 128.00 x 2 / 4 = 64.0, sign-off goals check | r07, 1248c6e |
 | size | about 50,000 placed cells | 59,018 cells synthesized, 66,178 placed at `LANES` = 2 | r07, 1248c6e |
 | timing models | within 3% of the period at every port | every arc within 28.29 ps except `pt_tready` hold (171.0 ps at SS) | r07, 1248c6e |
-| two abutted instances | DRC clean | not judged: `make pair-drc` got no report from the deck | r07 |
+| two abutted instances | DRC clean | 0 markers at the seam in a 10 um window (`make pair-drc` on the routed GDS of r07) | r07, a57b486 |
 
 ## Use
 
