@@ -95,6 +95,44 @@ Three faults of the ECO stage were found on the way, on the r07 database:
   r08 met 1,598 at 30% of the block instead. The ECO now reads that session's SPEF and extracts
   again only after it has written its database.
 
-Own checks on this run: ``scripts/check_floorplan.tcl`` on ``2_pdn.odb``. Not done: the ECO's
-reroute to the end, the final database and GDS, the views, the project's own checks on them, and a
-whole sign-off run.
+Own checks on this run: ``scripts/check_floorplan.tcl`` on ``2_pdn.odb``. The ECO's reroute of
+this first pass was stopped by a machine restart before it ended.
+
+Rebuild at commit 594cd86
+-------------------------
+
+The build folder was lost with the machine, so r08 was built again from an empty folder with
+``make route`` and ``make eco`` at commit 594cd86, whose flow up to detailed routing is that of
+10601b3. Synthesis, placement and the tree gave the same figures as the first pass (3,058 hold
+buffers, setup -0.53 ps after the tree), and global route the same setup (-32.76 ps, TNS -420.90)
+with 4,231 delay cells in place of 4,201. The first pass had run the tree stage at 4 threads by
+hand and this one ran it at 8 through make, which is the likely cause of the small difference.
+Detailed routing then took another path.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - time (s)
+     - result
+   * - global route
+     - 3,160 (CI ran beside it for 20 minutes)
+     - no overflow; setup -32.76 ps after repair; 4,128, 96 and 7 delay cells in three hold passes
+   * - detailed route
+     - 15,465, 26.0 GB
+     - 23,337, 4,453, 3,938, 416, 141, 83 and 23 violations; iterations 2, 3 and 6 ran for long
+       stretches on one thread in single tiles
+   * - ECO, extraction
+     - 72
+     - ``reports/eco_before.spef``
+
+The 23 router faults are 10 M3 shorts, 9 M3 spacing faults, 2 on M4, 1 on M6 and one V5 cut
+spacing. Fifteen lie in the accumulator logic at x = 20 to 90 um, y = 9 to 30 um, as in the first
+pass, and eight are spread over the rest of the core.
+
+Before the ECO, on the extracted routing: setup -20.37 ps at SS (TNS -379.65), hold -11.13 ps at
+FF, -2.49 ps at TT and -3.16 ps at SS (TNS of hold -162.08). The ECO found 6 slew misses, put 269
+and 56 delay cells at the FF endpoints under 6 ps (5 of them further up the path) and found
+nothing under 2 ps at TT. 329 cells were new, moved or resized, 69,533 were locked for the
+legalization, and 612 nets lost their wires; 718 nets without wires were handed to the router.
+
