@@ -89,12 +89,12 @@ reached.
      - 66,178
      - :doc:`r07_first_signoff`
    * - r08
-     - 10601b3
-     - detailed route; ECO stopped on DRT-1231, no sign-off run
-     - -21.0 extracted, before the ECO
-     - -248
-     - -37.5
+     - 594cd86 (flow of 10601b3, rebuilt)
+     - detailed route; ECO routing, no sign-off run
+     - -20.37 extracted, before the ECO
+     - -379.65
+     - -11.13
      - 0
-     - 22 after the sixth iteration
-     - 69,502
+     - 23 after the seventh iteration
+     - 69,534
      - :doc:`r08_grid_and_eco`
