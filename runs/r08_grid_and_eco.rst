@@ -136,3 +136,41 @@ and 56 delay cells at the FF endpoints under 6 ps (5 of them further up the path
 nothing under 2 ps at TT. 329 cells were new, moved or resized, 69,533 were locked for the
 legalization, and 612 nets lost their wires; 718 nets without wires were handed to the router.
 
+
+Judgement of the routed grid before the ECO
+-------------------------------------------
+
+To judge the grid while the ECO ran, ``flow/final.tcl`` and the stream were run on
+``7_route.odb`` in a scratch folder, and ``signoff run --only ir,drc,routing`` on the result.
+
+.. code-block:: text
+
+   FAIL  routing      4 of 9 items passed, 1904 s
+   FAIL  ir           0 of 2 items passed, 2003 s
+           fail drop/VDD: 3.8116 % (at most 3), 24 mV at place6720 (119.475, 123.39)
+           fail drop/VSS: 5.9478 % (at most 3), 37.5 mV at _078283_ (164.97, 151.2)
+
+.. list-table::
+   :header-rows: 1
+
+   * - static drop at 67.7 mW
+     - r07
+     - r08 before the ECO
+   * - VDD
+     - 3.19%, in the pin channels
+     - 3.81%, 86 points over 3%
+   * - VSS
+     - 3.90%, in the pin channels
+     - 5.95%, 67 points over 3%
+
+The average drop on VSS is 0.6 mV, so the misses are local. Every point over 3% lies on the M1
+rail of a row segment that ends against an SRAM column in the upper half of the core: at
+x = 115 to 120 um, y = 120 to 125 um, and at x = 60 to 75 um and 155 to 170 um along y = 151.2 um.
+Each such segment is fed by one stack of its net about 8 um from its end (VDD at x = 111.8 um for
+the segment that ends at 119.7 um; VSS at x = 157.2 um for the one that ends at 165.2 um), and
+that end carries clock buffers (``clkbuf_leaf_31_clk_regs``, ``delaybuf_5_clk``). The two pairs
+that r08 gives each pin channel cured the points of r07, but the straps were moved, and these
+segment ends lost the stack that fed them. The fix for the next run is a stack of each net
+within about 3 um of every row end beside an SRAM column, which ``flow/pdn.tcl`` does not yet
+place. The router's 23 faults are the routing check's 21 rule markers and 9 shorts to the supply
+stacks. The DRC windows had not finished when this section was written.
