@@ -37,7 +37,7 @@ a failing test.
 | keep-out | 15 x 15 um north-east, no cells, no M1 to M4 | held by `scripts/check_floorplan.tcl` on the final database | r07, 1248c6e |
 | east and west pin match | offset and layer within one track | met, `scripts/check_floorplan.tcl` | r07, 1248c6e |
 | layers | signals M1 to M7, supply M8 and M9 | signals M2 to M7; supply on M1 rails, M8 and M9 straps | r07, 0eb3319 |
-| static IR drop | 3% per rail | 3.19% VDD, 3.90% VSS at 67.5 mW of workload power, sign-off | r07, 1248c6e |
+| static IR drop | 3% per rail | 3.19% VDD, 3.90% VSS at 67.5 mW of workload power, sign-off; 3.81% and 5.95% on r08 before its ECO, at rail ends beside SRAM columns (`signoff run --only ir`) | r07, 1248c6e; r08, 594cd86 |
 | SLVT share | at most 25% of cells | 2.03% (clock tree buffers), `make vt-mix` | r07, 1248c6e |
 | unknown control outputs after reset | none | none in `make four-state` | 6c37292 |
 | bench coverage | 90% of lines and branches | 99.7% of lines, 99.2% of branches | d313b62 |
