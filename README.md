@@ -30,7 +30,7 @@ a failing test.
 | hold | 8 ps uncertainty, every corner | -17.9 ps at FF (119 endpoints), -0.09 ps at TT, sign-off | r07, 1248c6e |
 | clock tree | insertion 350 ps, skew 80 ps, port registers within 40 ps of the mean | clk 295.0 to 461.2 ps at SS extracted, port registers within 103.1 ps (`make clock-check`); missed after four attempts (the trial tree met skew and port registers on placement but failed setup at global route) | r07, 1248c6e; r06; r08 |
 | routing | no violation | 28 after six router iterations (M3 shorts and spacing to supply stacks); 23 in the r08 rebuild, its ECO not finished | r07, 1248c6e; r08, 594cd86 |
-| DRC | clean | 42 V1.S.3 markers in the windows checked | r07, 1248c6e |
+| DRC | clean | 42 V1.S.3 markers in the windows checked; on r08 before its ECO, none of them and 1 V5 marker from a router fault (`signoff run --only drc`) | r07, 1248c6e; r08, 594cd86 |
 | scan | eight chains, every flop | 7 x 1,446 on `clk`, 335 on `ring_clk`, ordered along the tree; `make scan-shift` passes on the final database | r07, 1248c6e |
 | port budgets and pass-through (R8) | 330 ps inside west and east, 4 ns ring | abutted pair at every corner: index bus setup +344.4 ps and hold +149.7 ps at SS flat, ring +9,641.7 ps and +115.4 ps | r07, 1248c6e |
 | outline | 54% start, 1.6:1 | 53.6% from the frozen synthesis, 249.696 x 157.680 um die; 58.5% final (`make utilization`) | r07, 4c0b4c7 |
