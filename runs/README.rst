@@ -90,7 +90,7 @@ reached.
      - :doc:`r07_first_signoff`
    * - r08
      - 594cd86 (flow of 10601b3, rebuilt)
-     - detailed route; ECO routing, no sign-off run
+     - detailed route; ECO stopped on DRT-1231, no whole sign-off run
      - -20.37 extracted, before the ECO
      - -379.65
      - -11.13

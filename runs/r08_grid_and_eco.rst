@@ -183,3 +183,25 @@ stacks. The DRC check, on 80 of the die's 400 windows:
 The 42 V1.S.3 markers of r07 are gone, so the M2 end caps on the stack pads did what they were
 meant to do. The one marker left is the router's V5 cut-spacing fault on the clock net of
 accumulator slot 53, which the ECO reroutes.
+
+ECO routing of the rebuild
+--------------------------
+
+The ECO's router met no DRT-1231 in its first iteration this time, and went on:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 4670.
+   [INFO DRT-0199]   Number of violations = 764.
+   [ERROR DRT-1231] Pin u_datapath.u_accumulators.slot\[2\].sum\[28\]_reg/SE does not have access point
+
+After the second iteration the faults were 450 M1 spacing, 160 M2 spacing, 51 M3 shorts, 20 V5
+cut spacing and about 80 others. The routed block itself has no M1 signal wire, so the M1 faults
+lie between cell pins, which points at the delay cells that the ECO legalized beside locked
+cells; that was not looked into further. The third iteration stopped on a second scan-enable pin
+(net ``net9517``, 59 pins), which the ECO had not touched either. ``make eco`` then started
+``flow/eco_reroute.tcl`` on it (719 nets handed to the router), but that run began too late to
+end within the session, so r08 has no ECO database, no final database from the ECO, no views and
+no whole sign-off run. Both DRT-1231 stops were on the scan-enable pins of accumulator flops; a
+reroute that frees every scan-enable leaf net at once, and padding for the legalized delay cells,
+are the next changes to the ECO stage.

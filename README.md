@@ -17,8 +17,10 @@ FF, the clock tree misses its insertion, skew and port-register targets, and the
 3.2% and 3.9% against 3%. The next run (runs/r08) feeds the pin-channel rails from two M9 pairs
 and caps the stack cuts against the V1.S.3 markers. Rebuilt from an empty build folder at commit
 594cd86, it routed with 23 faults (setup -20.4 ps and hold -11.1 ps at FF on the extracted
-routing before the ECO), and its ECO is being routed. No whole sign-off run has been made on r08,
-so every sign-off figure below is still r07's.
+routing before the ECO). Its grid cured r07's V1.S.3 markers but raised the IR drop at rail ends
+beside the SRAM columns, and in both of r08's passes the ECO's router stopped on a scan-enable pin without an
+access point. No whole sign-off run has been made on r08, so the verdict and most figures below
+are r07's, and r08's come from `signoff run --only` on its routed database before the ECO.
 Open items stand in `signoff/pending`. Later RTL changes need a reason from a report, a review or
 a failing test.
 
@@ -29,7 +31,7 @@ a failing test.
 | main clock setup | 943 ps | -8.6 ps worst slack, 14 endpoints, extracted, sign-off | r07, 1248c6e |
 | hold | 8 ps uncertainty, every corner | -17.9 ps at FF (119 endpoints), -0.09 ps at TT, sign-off | r07, 1248c6e |
 | clock tree | insertion 350 ps, skew 80 ps, port registers within 40 ps of the mean | clk 295.0 to 461.2 ps at SS extracted, port registers within 103.1 ps (`make clock-check`); missed after four attempts (the trial tree met skew and port registers on placement but failed setup at global route) | r07, 1248c6e; r06; r08 |
-| routing | no violation | 28 after six router iterations (M3 shorts and spacing to supply stacks); 23 in the r08 rebuild, its ECO not finished | r07, 1248c6e; r08, 594cd86 |
+| routing | no violation | 28 after six router iterations (M3 shorts and spacing to supply stacks); 23 in the r08 rebuild, whose ECO stopped on DRT-1231 | r07, 1248c6e; r08, 594cd86 |
 | DRC | clean | 42 V1.S.3 markers in the windows checked; on r08 before its ECO, none of them and 1 V5 marker from a router fault (`signoff run --only drc`) | r07, 1248c6e; r08, 594cd86 |
 | scan | eight chains, every flop | 7 x 1,446 on `clk`, 335 on `ring_clk`, ordered along the tree; `make scan-shift` passes on the final database | r07, 1248c6e |
 | port budgets and pass-through (R8) | 330 ps inside west and east, 4 ns ring | abutted pair at every corner: index bus setup +344.4 ps and hold +149.7 ps at SS flat, ring +9,641.7 ps and +115.4 ps | r07, 1248c6e |
