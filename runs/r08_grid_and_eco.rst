@@ -200,8 +200,8 @@ cut spacing and about 80 others. The routed block itself has no M1 signal wire, 
 lie between cell pins, which points at the delay cells that the ECO legalized beside locked
 cells; that was not looked into further. The third iteration stopped on a second scan-enable pin
 (net ``net9517``, 59 pins), which the ECO had not touched either. ``make eco`` then started
-``flow/eco_reroute.tcl`` on it (719 nets handed to the router), but that run began too late to
-end within the session, so r08 has no ECO database, no final database from the ECO, no views and
+``flow/eco_reroute.tcl`` on it (719 nets handed to the router). That run was stopped in its
+first iteration, since it could not end within the working session, so r08 has no ECO database, no final database from the ECO, no views and
 no whole sign-off run. Both DRT-1231 stops were on the scan-enable pins of accumulator flops; a
 reroute that frees every scan-enable leaf net at once, and padding for the legalized delay cells,
 are the next changes to the ECO stage.
