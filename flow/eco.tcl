@@ -1,7 +1,6 @@
 # ECO on the routed block: slew, setup and hold repair on the extracted
-# parasitics, legalization of the new and resized cells only, and a reroute of
-# every net whose pins changed or moved and of every net that the router left
-# with a fault
+# parasitics, legalization of the new and resized cells only, and a detailed
+# route of the whole block again from its guides
 set ::flow_corners {ss tt ff}
 set ::flow_slvt_logic 1
 source flow/corners.tcl
@@ -10,7 +9,7 @@ source flow/hold_fix.tcl
 set build $::env(FLOW_BUILD)
 set reports $build/reports
 file mkdir $reports
-set eco_route_iterations 12
+set eco_route_iterations 6
 
 read_db $build/7_route.odb
 # repair may swap a logic cell to its SLVT twin, which has the same layout
@@ -71,30 +70,137 @@ foreach net [$block getNets] {
   dict set before_nets [$net getName] [net_pins $net]
 }
 
-# nets that the router left with a fault
-set fault_nets {}
-set route_faults 0
-set report [open $reports/route_drc.rpt r]
-while {[gets $report line] >= 0} {
-  if {[regexp {^\s*srcs:\s*(.*)$} $line -> sources]} {
-    incr route_faults
-    foreach source $sources {
-      if {[regsub {^net:} $source {} name]} {
-        dict set fault_nets $name 1
-      }
+global_route -start_incremental
+
+# clock-pin slew at TT: a leaf net of the tree on which a sink's clock slew
+# exceeds 55 ps (60 allowed) is split in two along its longer side, and a
+# second buffer of the driver's master, fed from the driver's input net,
+# takes the half of the sinks farther from the driver. In r09 the leaf nets
+# of the gated accumulator slots, a BUFx12 and 10 to 14 registers each over
+# the builder's 50 um leaf diameter, reached 82.1 ps at 53 pins.
+proc clock_pin_slew {iterm scene} {
+  set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  set vertex [lindex [$pin vertices] 0]
+  set worst 0.0
+  foreach edge {rise fall} {
+    set worst [expr {max($worst, [$vertex slew_scenes_string $edge $scene max 0 3])}]
+  }
+  return $worst
+}
+proc iterm_point {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  return [list $x $y]
+}
+# the tree builder's dummy loads: cells whose outputs drive nothing, which
+# stay on the driver's net
+proc clock_dummy_load {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      return 0
     }
   }
+  return 1
 }
-close $report
-puts "eco: $route_faults routing faults left by the router, on [dict size $fault_nets] nets"
-
-global_route -start_incremental
+set tt_scene [sta::find_scenes tt]
+set split_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} continue
+  set driver NULL
+  set sinks {}
+  set leaf 1
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[[$iterm getMTerm] getName] eq "CLK" && ![$master isBlock] &&
+              ![string match ICG* [$master getName]]} {
+      lappend sinks $iterm
+    } elseif {![clock_dummy_load [$iterm getInst]]} {
+      set leaf 0
+    }
+  }
+  # leaf nets only, whose sinks are all register clock pins: in a first
+  # trial of this stage, which also split nets above the leaves and the
+  # SRAMs' clock nets, the arrivals of whole subtrees moved, setup repair
+  # started from -78.9 ps and hold repair put in 3,468 delay cells
+  if {!$leaf || $driver eq "NULL" || [llength $sinks] < 4} continue
+  if {![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+  set worst 0.0
+  foreach iterm $sinks {
+    set worst [expr {max($worst, [clock_pin_slew $iterm $tt_scene])}]
+  }
+  if {$worst > 55.0} {
+    lappend split_nets [list $net $driver $sinks $worst]
+  }
+}
+set split_count 0
+foreach entry $split_nets {
+  lassign $entry net driver sinks worst
+  set points {}
+  set xs {}
+  set ys {}
+  foreach iterm $sinks {
+    lassign [iterm_point $iterm] x y
+    lappend points [list $iterm $x $y]
+    lappend xs $x
+    lappend ys $y
+  }
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set points [lsort -integer -index $axis $points]
+  set half [expr {[llength $points] / 2}]
+  set low [lrange $points 0 [expr {$half - 1}]]
+  set high [lrange $points $half end]
+  # the driver keeps the half whose middle lies nearer to it
+  lassign [iterm_point $driver] driver_x driver_y
+  set driver_at [expr {$axis == 1 ? $driver_x : $driver_y}]
+  set low_at [lindex $low [expr {[llength $low] / 2}] $axis]
+  set high_at [lindex $high [expr {[llength $high] / 2}] $axis]
+  set moved [expr {abs($driver_at - $low_at) <= abs($driver_at - $high_at) ? $high : $low}]
+  set sum_x 0
+  set sum_y 0
+  foreach point $moved {
+    incr sum_x [lindex $point 1]
+    incr sum_y [lindex $point 2]
+  }
+  set driver_inst [$driver getInst]
+  set master [$driver_inst getMaster]
+  set name "clkbuf_split_$split_count"
+  set buffer [odb::dbInst_create $block $master $name]
+  set x [expr {$sum_x / [llength $moved] - [$master getWidth] / 2}]
+  set y [expr {$sum_y / [llength $moved] - [$master getHeight] / 2}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set new_net [odb::dbNet_create $block "clknet_split_$split_count"]
+  $new_net setSigType CLOCK
+  [$buffer findITerm A] connect [[$driver_inst findITerm A] getNet]
+  [$buffer findITerm Y] connect $new_net
+  foreach point $moved {
+    set iterm [lindex $point 0]
+    $iterm disconnect
+    $iterm connect $new_net
+  }
+  puts [format "eco: clock net %s, %d sinks, worst clock slew %.1f ps at TT; %d sinks moved to %s" \
+    [$net getName] [llength $sinks] $worst [llength $moved] $name]
+  incr split_count
+}
+puts "eco: $split_count clock nets split"
 
 # slew and capacitance on the extracted wires, then setup, then hold at the
 # fast and the typical corner; hold keeps 6 ps at FF, since the abutted pair's
 # flat timing read hold inside a block a few ps worse than the block alone
-repair_design
-repair_timing -setup -setup_margin 3 -skip_pin_swap
+# Slew keeps 5% (16 ps at SS) and setup 10 ps, since the whole block is
+# routed again: r09's sign-off read 27 pins over the slew limit at SS
+# where this stage's own extraction read 17, and a reroute from the same
+# guides moved slack by up to 7 ps on another block (signoff help closing)
+repair_design -slew_margin 5
+repair_timing -setup -setup_margin 10 -skip_pin_swap
 # a second pass at FF takes what the first one's estimate of a delay cell left
 set inserted [fix_hold 6.0 BUFx2_ASAP7_75t_L 9.0 20.0 8.0 ff]
 incr inserted [fix_hold 6.0 BUFx2_ASAP7_75t_L 9.0 20.0 8.0 ff]
@@ -135,11 +241,14 @@ foreach inst [$block getInsts] {
 # no optimize_mirroring here: it would flip locked, routed cells too
 global_connect
 
-# the router keeps a net's wires unless they are destroyed: every net whose
-# pins changed, whose cells moved or changed footprint, or that holds a fault
-# is routed again
+# every wire is destroyed and every net keeps its guide, so that the router
+# routes the whole block again from the guides. Where the ECO kept the wires
+# of the nets that it had not touched (runs/r08, runs/r09), the router stopped
+# four times on a pin of an untouched cell without an access point (DRT-1231).
+# A worker takes a pin only with an access point inside its box; the likely
+# cause, not shown, is that the access points are computed anew for the edited
+# placement while the kept wires still end on the old ones
 set changed_cells 0
-set touched {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before_cells $name]} {
@@ -147,84 +256,40 @@ foreach inst [$block getInsts] {
     if {$location eq [$inst getLocation] && $master eq [footprint $inst] && $orient eq [$inst getOrient]} continue
   }
   incr changed_cells
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
-    }
-  }
 }
+set changed_nets 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
   set name [$net getName]
-  if {[dict exists $fault_nets $name] ||
-      ![dict exists $before_nets $name] || [dict get $before_nets $name] ne [net_pins $net]} {
-    dict set touched $name $net
+  if {![dict exists $before_nets $name] || [dict get $before_nets $name] ne [net_pins $net]} {
+    incr changed_nets
   }
 }
-# the nets of every cell on the same row within 0.5 um of a changed cell are
-# routed again too, since the changed cell can block the access to their pins
-# that their wires use: both of r08's stops (DRT-1231) were on scan-enable
-# pins of cells that the ECO had not touched
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set reach [expr {round(0.5 * [$block getDefUnits])}]
-set by_row {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} continue
-  set box [$inst getBBox]
-  dict lappend by_row [$box yMin] [list [$box xMin] [$box xMax] $inst]
-}
-set neighbour_nets 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before_cells $name]} {
-    lassign [dict get $before_cells $name] location master orient
-    if {$location eq [$inst getLocation] && $master eq [footprint $inst] && $orient eq [$inst getOrient]} continue
-  }
-  set box [$inst getBBox]
-  if {![dict exists $by_row [$box yMin]]} continue
-  foreach entry [dict get $by_row [$box yMin]] {
-    lassign $entry low high other
-    if {$high < [$box xMin] - $reach || $low > [$box xMax] + $reach} continue
-    foreach iterm [$other getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
-      if {![dict exists $touched [$net getName]]} {
-        dict set touched [$net getName] $net
-        incr neighbour_nets
-      }
-    }
-  }
-}
-puts "eco: $neighbour_nets nets of neighbouring cells routed again"
-dict for {name net} $touched {
+puts "eco: $inserted delay cells, $changed_cells cells new, moved or resized, $changed_nets nets with new pins"
+# the global router gives the nets with new pins their guides; the others
+# keep the guides of the first route
+global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+set destroyed 0
+set unguided 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
+    incr destroyed
+  }
+  if {[llength [$net getGuides]] == 0 && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    incr unguided
   }
 }
-puts "eco: $inserted delay cells, $changed_cells cells new, moved or resized, [dict size $touched] nets rerouted"
-global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
-
-# the global router leaves a guide on every net, and the detailed router, in a
-# session of its own, routes every net that has guides again over its old
-# wires: the first ECO of this block reached 2.1 million faults that way. Only
-# the nets without wires keep their guides, so the rest stay as they are.
-set guided 0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  if {[$net getWire] ne "NULL"} {
-    $net clearGuides
-  } else {
-    incr guided
-  }
+puts "eco: $destroyed nets lost their wires, $unguided nets with two pins or more have no guide"
+if {$unguided > 0} {
+  error "eco: $unguided nets have no guide for the router"
 }
-puts "eco: $guided nets without wires keep their guides"
 check_placement -verbose
 write_db $build/7_1_eco_placed.odb
 
-# the router's first iteration covers the whole block; the later ones only the
-# regions with faults
+# as many iterations as the first route (flow/droute.tcl)
 set_thread_count $::env(FLOW_ROUTE_THREADS)
 detailed_route -output_drc $reports/eco_drc.rpt -verbose 1 -droute_end_iter $eco_route_iterations
 set_thread_count $::env(FLOW_THREADS)
