@@ -8,7 +8,9 @@ set_thread_count $::env(FLOW_THREADS)
 set build $::env(FLOW_BUILD)
 set reports $build/reports
 
-read_db $build/7_1_eco_placed.odb
+# FLOW_ECO_STAGE names the pass: 7_1_eco (flow/eco.tcl) or 7_2_eco (flow/eco_hold.tcl)
+set stage $::env(FLOW_ECO_STAGE)
+read_db $build/${stage}_placed.odb
 set block [ord::get_db_block]
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
@@ -17,9 +19,9 @@ set_global_routing_layer_adjustment M3 0.35
 
 # pins that the ECO's router and the earlier rounds of this pass named
 set round $::env(FLOW_REROUTE_ROUND)
-set logs [list $build/logs/eco.log]
+set logs [list $build/logs/[dict get {7_1_eco eco 7_2_eco eco_hold} $stage].log]
 for {set earlier 1} {$earlier < $round} {incr earlier} {
-  lappend logs $build/logs/eco_reroute_$earlier.log
+  lappend logs $build/logs/${stage}_reroute_$earlier.log
 }
 set pins {}
 foreach name $logs {
@@ -82,7 +84,7 @@ foreach net [$block getNets] {
 puts "eco_reroute: $guided nets without wires keep their guides"
 
 set_thread_count $::env(FLOW_ROUTE_THREADS)
-detailed_route -output_drc $reports/eco_drc.rpt -verbose 1 -droute_end_iter 12
+detailed_route -output_drc $reports/${stage}_reroute_drc.rpt -verbose 1 -droute_end_iter 12
 set_thread_count $::env(FLOW_THREADS)
 check_placement -verbose
-write_db $build/7_1_eco.odb
+write_db $build/${stage}.odb

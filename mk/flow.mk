@@ -37,7 +37,7 @@ scan: $(FLOW_BUILD)/4_scan.odb
 cts: $(FLOW_BUILD)/5_cts.odb
 groute: $(FLOW_BUILD)/6_groute.odb
 route: $(FLOW_BUILD)/7_route.odb
-eco: $(FLOW_BUILD)/7_1_eco.odb
+eco: $(FLOW_BUILD)/7_2_eco.odb
 gds: $(FLOW_BUILD)/final.gds
 
 $(FLOW_BUILD)/synth.v: flow/synth.tcl flow/platform.tcl design.json $(FLOW_RTL)
@@ -70,7 +70,8 @@ $(FLOW_BUILD)/6_groute.odb: $(FLOW_BUILD)/5_cts.odb flow/groute.tcl flow/hold_fi
 $(FLOW_BUILD)/7_route.odb: $(FLOW_BUILD)/6_groute.odb flow/droute.tcl flow/platform.tcl
 	$(call flow_openroad,droute)
 
-# the ECO: extraction in a session of its own, then the repair and its reroute;
+# the ECO's first pass: extraction in a session of its own, then slew, setup
+# and hold repair and a detailed route of the whole block from its guides;
 # where the router stops on a pin without an access point (DRT-1231), that
 # pin's net is routed again from the legalized ECO database
 $(FLOW_BUILD)/7_1_eco.odb: $(FLOW_BUILD)/7_route.odb flow/eco_extract.tcl flow/eco.tcl flow/eco_reroute.tcl flow/hold_fix.tcl flow/corners.tcl flow/platform.tcl flow/checks.tcl $(FLOW_SDC)
@@ -82,24 +83,38 @@ $(FLOW_BUILD)/7_1_eco.odb: $(FLOW_BUILD)/7_route.odb flow/eco_extract.tcl flow/e
 	  || grep -q 'DRT-1231' $(FLOW_LOGS)/eco.log || { tail -n 20 $(FLOW_LOGS)/eco.log; exit 1; }
 	@if grep -E '^Error|\[ERROR' $(FLOW_LOGS)/eco.log | grep -v 'DRT-1231'; then exit 1; fi
 	@if grep -E '$(FLOW_UNMATCHED)' $(FLOW_LOGS)/eco.log; then echo "flow: eco read a constraint that matches nothing"; exit 1; fi
-	@if grep -q 'DRT-1231' $(FLOW_LOGS)/eco.log; then $(MAKE) --no-print-directory eco-reroute; fi
+	@if grep -q 'DRT-1231' $(FLOW_LOGS)/eco.log; then $(MAKE) --no-print-directory eco-reroute FLOW_ECO_STAGE=7_1_eco; fi
 	@test -f $@ || { echo "flow: the ECO wrote no database"; exit 1; }
+
+# the ECO's second pass: slew and hold repair on the first pass's extracted
+# routing, and a reroute of the nets that it changed, with the other wires kept
+$(FLOW_BUILD)/7_2_eco.odb: $(FLOW_BUILD)/7_1_eco.odb flow/eco_hold.tcl flow/eco_reroute.tcl flow/hold_fix.tcl flow/slew_fix.tcl flow/corners.tcl flow/platform.tcl flow/checks.tcl $(FLOW_SDC)
+	@rm -f $@
+	@echo "flow: eco_hold"
+	@/usr/bin/time -f "eco_hold: %e s, %M kB" -o $(FLOW_LOGS)/eco_hold.time \
+	  openroad -exit -no_init -threads $(FLOW_THREADS) flow/eco_hold.tcl > $(FLOW_LOGS)/eco_hold.log 2>&1 \
+	  || grep -q 'DRT-1231' $(FLOW_LOGS)/eco_hold.log || { tail -n 20 $(FLOW_LOGS)/eco_hold.log; exit 1; }
+	@if grep -E '^Error|\[ERROR' $(FLOW_LOGS)/eco_hold.log | grep -v 'DRT-1231'; then exit 1; fi
+	@if grep -E '$(FLOW_UNMATCHED)' $(FLOW_LOGS)/eco_hold.log; then echo "flow: eco_hold read a constraint that matches nothing"; exit 1; fi
+	@if grep -q 'DRT-1231' $(FLOW_LOGS)/eco_hold.log; then $(MAKE) --no-print-directory eco-reroute FLOW_ECO_STAGE=7_2_eco; fi
+	@test -f $@ || { echo "flow: the ECO's second pass wrote no database"; exit 1; }
 
 # up to three rounds, each freeing the nets that the earlier ones stopped on
 FLOW_REROUTE_ROUNDS ?= 3
 .PHONY: eco-reroute
 eco-reroute:
 	@for round in $$(seq 1 $(FLOW_REROUTE_ROUNDS)); do \
-	  echo "flow: eco_reroute, round $$round"; \
-	  FLOW_REROUTE_ROUND=$$round /usr/bin/time -f "eco_reroute $$round: %e s, %M kB" -o $(FLOW_LOGS)/eco_reroute_$$round.time \
-	    openroad -exit -no_init -threads $(FLOW_THREADS) flow/eco_reroute.tcl > $(FLOW_LOGS)/eco_reroute_$$round.log 2>&1; \
-	  if grep -q 'DRT-1231' $(FLOW_LOGS)/eco_reroute_$$round.log; then continue; fi; \
-	  if grep -E '^Error|\[ERROR' $(FLOW_LOGS)/eco_reroute_$$round.log; then exit 1; fi; \
-	  if grep -E '$(FLOW_UNMATCHED)' $(FLOW_LOGS)/eco_reroute_$$round.log; then exit 1; fi; \
-	  cat $(FLOW_LOGS)/eco_reroute_$$round.time; exit 0; \
+	  echo "flow: eco_reroute of $(FLOW_ECO_STAGE), round $$round"; \
+	  log=$(FLOW_LOGS)/$(FLOW_ECO_STAGE)_reroute_$$round; \
+	  FLOW_ECO_STAGE=$(FLOW_ECO_STAGE) FLOW_REROUTE_ROUND=$$round /usr/bin/time -f "eco_reroute $$round: %e s, %M kB" -o $$log.time \
+	    openroad -exit -no_init -threads $(FLOW_THREADS) flow/eco_reroute.tcl > $$log.log 2>&1; \
+	  if grep -q 'DRT-1231' $$log.log; then continue; fi; \
+	  if grep -E '^Error|\[ERROR' $$log.log; then exit 1; fi; \
+	  if grep -E '$(FLOW_UNMATCHED)' $$log.log; then exit 1; fi; \
+	  cat $$log.time; exit 0; \
 	done; echo "flow: the ECO's router stopped on pins without access points in every round"; exit 1
 
-$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/7_1_eco.odb flow/final.tcl flow/platform.tcl flow/checks.tcl
+$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/7_2_eco.odb flow/final.tcl flow/platform.tcl flow/checks.tcl
 	$(call flow_openroad,final)
 
 # the layer map's LEF paths count from the DEF's folder, so the run-time copy

@@ -1,0 +1,255 @@
+# second ECO pass, on the routed database of the first (flow/eco.tcl): slew and hold
+# repair on its extracted parasitics, legalization of the new cells only, and
+# a reroute of every net whose pins changed or moved, of the nets of their
+# neighbours and of every net that the router left with a fault; the other
+# wires stay. The first pass repairs on parasitics that go stale on every net
+# that its edits change (a buffered net keeps the extracted wire of the whole
+# net), so its routed result can miss hold where the estimate met it: in
+# runs/r10 a slew buffer took 25 fF off a register output, and hold at two
+# SRAM address pins fell from +11.8 ps to -37.3 ps at FF.
+set ::flow_corners {ss tt ff}
+set ::flow_slvt_logic 1
+source flow/corners.tcl
+source flow/checks.tcl
+source flow/hold_fix.tcl
+source flow/slew_fix.tcl
+set build $::env(FLOW_BUILD)
+set reports $build/reports
+file mkdir $reports
+set eco_route_iterations 8
+
+read_db $build/7_1_eco.odb
+# repair may swap a logic cell to its SLVT twin, which has the same layout
+# apart from the implant, so that the swap needs no new routing
+set_dont_use $dont_use_cells
+set ::clock_tree_built 1
+read_sdc constraints/sgs_func.sdc
+source $platform_dir/setRC.tcl
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+set_global_routing_layer_adjustment M2 0.55
+set_global_routing_layer_adjustment M3 0.35
+
+# parasitics of the routed block, from flow/eco_extract.tcl; the kit has one
+# set of extraction rules, so every corner reads the same file
+proc eco_timing {spef} {
+  foreach corner $::flow_corners {
+    read_spef -corner $corner $spef
+  }
+  report_worst_slack -max
+  report_tns -max
+  foreach corner $::flow_corners {
+    set worst {}
+    foreach path [find_timing_paths -path_delay min -corner $corner -group_path_count 1] {
+      lappend worst [get_property $path slack]
+    }
+    puts "eco: worst hold slack at $corner [tcl::mathfunc::min {*}$worst]"
+  }
+  report_tns -min
+  report_check_types -max_slew -max_capacitance -violators
+}
+# the estimator is set up once, so that every net whose pins the edits below
+# change is estimated again from its placement; the other nets keep their
+# extracted parasitics. With the parasitics read alone, an edited net kept
+# the extracted wire of the whole net (runs/r10), and the estimator stopped
+# with signal 11 when asked for one net before it had been set up.
+estimate_parasitics -placement
+eco_timing $reports/eco_after.spef
+est::set_parasitics_src placement
+
+# the database before the edits: each cell's place and master, each net's pins
+set block [ord::get_db_block]
+# a cell's layout, the same for its LVT, RVT and SLVT twins
+proc footprint {inst} {
+  regsub {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] {} name
+  return $name
+}
+set before_cells {}
+foreach inst [$block getInsts] {
+  dict set before_cells [$inst getName] [list [$inst getLocation] [footprint $inst] [$inst getOrient]]
+}
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+set before_nets {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  dict set before_nets [$net getName] [net_pins $net]
+}
+
+# nets that the router left with a fault
+set fault_nets {}
+set route_faults 0
+set report [open $reports/eco_drc.rpt r]
+while {[gets $report line] >= 0} {
+  if {[regexp {^\s*srcs:\s*(.*)$} $line -> sources]} {
+    incr route_faults
+    foreach source $sources {
+      if {[regsub {^net:} $source {} name]} {
+        dict set fault_nets $name 1
+      }
+    }
+  }
+}
+close $report
+puts "eco: $route_faults routing faults left by the router, on [dict size $fault_nets] nets"
+
+global_route -start_incremental
+
+set slew_buffers [fix_slew BUFx4_ASAP7_75t_L]
+
+# hold at the fast and the typical corner; hold keeps 6 ps at FF, since the
+# abutted pair's flat timing read hold inside a block a few ps worse than the
+# block alone. Each delay cell goes in front of one load pin, so the net that
+# it splits keeps nearly the wire that its extracted parasitics describe.
+# A second pass at FF takes what the first one's estimate of a delay cell left
+set inserted [fix_hold 6.0 BUFx2_ASAP7_75t_L 9.0 20.0 8.0 ff]
+incr inserted [fix_hold 6.0 BUFx2_ASAP7_75t_L 9.0 20.0 8.0 ff]
+incr inserted [fix_hold 2.0 BUFx2_ASAP7_75t_L 12.0 20.0 8.0 tt]
+
+# legalize only what changed: every cell that kept its place and footprint
+# is locked, so that the legalizer moves no routed cell
+set locked 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before_cells $name] && [$inst getPlacementStatus] eq "PLACED"} {
+    lassign [dict get $before_cells $name] location master orient
+    if {$location eq [$inst getLocation] && $master eq [footprint $inst]} {
+      $inst setPlacementStatus LOCKED
+      incr locked
+    }
+  }
+}
+puts "eco: $locked cells locked for legalization"
+# each cell that the legalizer places keeps a free site on either side, so
+# that it takes no pin access from a routed neighbour: in runs/r08 the ECO's
+# router met 450 M1 spacing faults between cell pins beside legalized delay
+# cells, and stopped twice on a neighbour's pin without an access point
+set padded 0
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![[$inst getMaster] isBlock]} {
+    dpl::set_padding_inst $inst 1 1
+    incr padded
+  }
+}
+puts "eco: $padded cells placed with a free site on either side"
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus PLACED
+  }
+}
+# no optimize_mirroring here: it would flip locked, routed cells too
+global_connect
+
+# the router keeps a net's wires unless they are destroyed: every net whose
+# pins changed, whose cells moved or changed footprint, or that holds a fault
+# is routed again
+set changed_cells 0
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before_cells $name]} {
+    lassign [dict get $before_cells $name] location master orient
+    if {$location eq [$inst getLocation] && $master eq [footprint $inst] && $orient eq [$inst getOrient]} continue
+  }
+  incr changed_cells
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  if {[dict exists $fault_nets $name] ||
+      ![dict exists $before_nets $name] || [dict get $before_nets $name] ne [net_pins $net]} {
+    dict set touched $name $net
+  }
+}
+# the nets of every cell on the same row within 0.5 um of a changed cell are
+# routed again too, since the changed cell can block the access to their pins
+# that their wires use: both of r08's stops (DRT-1231) were on scan-enable
+# pins of cells that the ECO had not touched
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set reach [expr {round(0.5 * [$block getDefUnits])}]
+set by_row {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  dict lappend by_row [$box yMin] [list [$box xMin] [$box xMax] $inst]
+}
+set neighbour_nets 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before_cells $name]} {
+    lassign [dict get $before_cells $name] location master orient
+    if {$location eq [$inst getLocation] && $master eq [footprint $inst] && $orient eq [$inst getOrient]} continue
+  }
+  set box [$inst getBBox]
+  if {![dict exists $by_row [$box yMin]]} continue
+  foreach entry [dict get $by_row [$box yMin]] {
+    lassign $entry low high other
+    if {$high < [$box xMin] - $reach || $low > [$box xMax] + $reach} continue
+    foreach iterm [$other getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+      if {![dict exists $touched [$net getName]]} {
+        dict set touched [$net getName] $net
+        incr neighbour_nets
+      }
+    }
+  }
+}
+puts "eco: $neighbour_nets nets of neighbouring cells routed again"
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: $slew_buffers slew buffers, $inserted delay cells, $changed_cells cells new, moved or resized, [dict size $touched] nets rerouted"
+global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+
+# the global router leaves a guide on every net, and the detailed router, in a
+# session of its own, routes every net that has guides again over its old
+# wires: the first ECO of this block reached 2.1 million faults that way. Only
+# the nets without wires keep their guides, so the rest stay as they are.
+set guided 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  if {[$net getWire] ne "NULL"} {
+    $net clearGuides
+  } else {
+    incr guided
+  }
+}
+puts "eco: $guided nets without wires keep their guides"
+check_placement -verbose
+write_db $build/7_2_eco_placed.odb
+
+# the router's first iteration covers the whole block; the later ones only the
+# regions with faults
+set_thread_count $::env(FLOW_ROUTE_THREADS)
+detailed_route -output_drc $reports/eco_hold_drc.rpt -verbose 1 -droute_end_iter $eco_route_iterations
+set_thread_count $::env(FLOW_THREADS)
+check_placement -verbose
+check_supply_pins eco
+write_db $build/7_2_eco.odb
+
+# timing after the repair, extracted only now that the database is written
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $reports/eco_hold_after.spef
+eco_timing $reports/eco_hold_after.spef
+report_checks -path_delay max -group_path_count 5 -format end
+report_checks -path_delay min -group_path_count 5 -format end
