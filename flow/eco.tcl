@@ -41,7 +41,15 @@ proc eco_timing {spef} {
   report_tns -min
   report_check_types -max_slew -max_capacitance -violators
 }
+# the estimator is set up once, so that every net whose pins the edits below
+# change is estimated again from its placement; the other nets keep their
+# extracted parasitics. With the parasitics read alone, as in runs/r10, an
+# edited net kept the extracted wire of the whole net: a slew buffer there
+# took 25 fF off a register output that the repair still saw, and hold at two
+# SRAM address pins fell from +11.8 ps to -37.3 ps at FF once routed
+estimate_parasitics -placement
 eco_timing $reports/eco_before.spef
+est::set_parasitics_src placement
 
 # the database before the edits: each cell's place and master, each net's pins
 set block [ord::get_db_block]
