@@ -1820,8 +1820,12 @@ module sgs_tb;
     void'(ring_send({4'd0, 1'b0, 1'b0, 2'b00, REG_ID, 32'd0}));
     void'(ring_send({4'd0, 1'b0, 1'b0, 2'b00, REG_CTRL, 32'd0}));
     fork
+      // from an unknown start rst_n must outlast the ring reset, since the main copy of enable
+      // and base comes from the ring domain
       begin
         wait_clk(8);
+        wait (ring_rst_n);
+        @(posedge clk);
         #(period_ns * 0.3);
         rst_n = 1;
       end
