@@ -108,3 +108,13 @@ reached.
      - 26 after the seventh iteration; DRC clean in the 80 windows checked
      - 72,311
      - :doc:`r09_channel_grid`
+   * - r10
+     - efd25cb (ECO first pass, on r09's routed block)
+     - whole sign-off run (SIGNOFF FAIL: gatesim from the bench's reset order, record not written) after the first ECO pass
+     - -3.70 (sign-off, 10 endpoints)
+     - -17.34
+     - -37.32 (16 endpoints)
+     - 0
+     - 30 after the ECO's seventh iteration (27 in sign-off); DRC clean in the 80 windows checked
+     - 72,458
+     - :doc:`r10_eco_passes`

@@ -10,42 +10,44 @@ arrayed by the SoC as eight abutted instances. The specification is in [doc/](do
 ![routed sgs, metal layers](runs/r09_layout.png)
 
 The design is **not signed off**. The RTL is frozen (commit 2241d7b, "Load the fill beat registers
-in every cycle") and the outline is fixed at a 249.696 x 157.680 um die. The latest run (runs/r09,
-flow of commit 67a69b8) restores the pin channels' fourth M9 strap, which pdngen had dropped
-without a message in r08, and was taken from an empty build folder through detailed routing, with
-26 router faults left. A whole `signoff run` in `func` and `shift` was made on that routed
-database before its ECO (the final stage and the stream run on `7_route.odb`), since the ECO's
-router stopped on a scan-enable pin without an access point (DRT-1231) and its reroute had not
-ended when this was written. That run ended SIGNOFF OPEN (23 checks passed, every miss on the
-pending list): it passed the static IR drop (1.76% and 2.46% against 3%) and DRC in the 80
-windows checked, and left open: setup -24.7 ps at SS and hold -2.4 ps at FF, 26
-routing faults (two of them shorts to the supply, so LVS fails too), 27 pins over the slew limit
-at SS, and the clock tree's port-register and clock-slew targets. Open items stand in
+in every cycle") and the outline is fixed at a 249.696 x 157.680 um die. The latest run (runs/r10)
+takes r09's routed block (flow of commit 67a69b8) through a new ECO whose first pass repairs slew,
+setup and hold and then routes the whole block again from its guides (commit efd25cb), so that its
+router no longer stops on pins without access points. A whole `signoff run` in `func` and `shift`
+on the result ended SIGNOFF FAIL: setup came to -3.7 ps at SS (from -24.7) and the clock-pin slew
+target is met (57.0 ps at TT), but hold fell to -37.3 ps at FF, because the first pass repaired on
+parasitics that stayed stale on the nets it edited. The routing keeps 27 faults at the supply via
+stacks (two shorts to the supply, so LVS fails too), 13 pins are over the slew limit at SS, and
+port registers are up to 73.3 ps from the mean. The gate simulation failed one random start of the
+`resets` run; the cause was the bench, which released the main reset before the ring reset had
+acted against the specification's power-up rule, and is fixed in commit 2f545e2. A second ECO
+pass for slew and hold (commit d1cd44c) was running when this was written. Open items stand in
 `signoff/pending`. Later RTL changes need a reason from a report, a review or a failing test.
 
 ## Targets and results
 
 | target (SS, 0.63 V, 100 C) | specification | result | run, commit |
 |---|---|---|---|
-| main clock setup | 943 ps | -24.7 ps worst slack, 75 endpoints, extracted, sign-off, before the ECO (the ECO's estimate: +3.0 ps) | r09, 67a69b8 |
-| hold | 8 ps uncertainty, every corner | -2.4 ps at FF (3 endpoints, `leaf_ram[0]` address), TT and SS met, sign-off, before the ECO | r09, 67a69b8 |
-| clock tree | insertion 350 ps, skew 80 ps, port registers within 40 ps of the mean | port registers up to 73.9 ps from the mean at SS and clock-pin slew 82.1 ps at TT (60 allowed), sign-off; clk 295.0 to 461.2 ps at SS extracted (`make clock-check`, r07); missed after four attempts (the trial tree met skew and port registers on placement but failed setup at global route) | r09, 67a69b8; r07, 1248c6e; r06; r08 |
-| routing | no violation | 26 after seven router iterations (24 of them M3 and M2 shorts and spacing to supply stacks); the ECO's router stopped on DRT-1231 in r08 and r09 | r09, 67a69b8 |
-| DRC | clean | clean in the 80 windows checked (sign-off) | r09, 67a69b8 |
+| main clock setup | 943 ps | -3.70 ps worst slack at SS, 10 endpoints, TNS -17.3 ps, sign-off, after the ECO's first pass | r10, efd25cb |
+| hold | 8 ps uncertainty, every corner | -37.3 ps at FF (16 endpoints, `brick_ram[6]` address), -13.0 ps at TT, SS met, sign-off, after the ECO's first pass | r10, efd25cb |
+| clock tree | insertion 350 ps, skew 80 ps, port registers within 40 ps of the mean | clock-pin slew 57.0 ps at TT, met after the ECO split 16 slow leaf nets; port registers up to 73.3 ps from the mean at SS (130 of 916 over 47.2), sign-off; clk 294.5 to 473.5 ps at SS on r09 (`make clock-check`); missed after four attempts (the trial tree met skew and port registers on placement but failed setup at global route) | r10, efd25cb; r09, 67a69b8; r06; r08 |
+| routing | no violation | 30 after the ECO's seven router iterations (27 in sign-off: 13 M3 shorts and 13 M3 spacing faults at supply via stacks, 1 M4 at `leaf_ram[1]`) | r10, efd25cb |
+| DRC | clean | clean in the 80 windows checked (sign-off) | r10, efd25cb |
+| slew and capacitance | Liberty limits (320 ps slew) | 13 pins over the slew limit at SS (worst `_078573_/A`, 624.6 ps), 27 at TT, 61 at FF; capacitance met, sign-off | r10, efd25cb |
 | scan | eight chains, every flop | 7 x 1,446 on `clk`, 335 on `ring_clk`, ordered along the tree; `make scan-shift` passes on the final database | r07, 1248c6e |
 | port budgets and pass-through (R8) | 330 ps inside west and east, 4 ns ring | abutted pair at every corner: index bus setup +344.4 ps and hold +149.7 ps at SS flat, ring +9,641.7 ps and +115.4 ps | r07, 1248c6e |
 | outline | 54% start, 1.6:1 | 53.6% from the frozen synthesis, 249.696 x 157.680 um die; 58.5% final (`make utilization`) | r07, 4c0b4c7 |
 | keep-out | 15 x 15 um north-east, no cells, no M1 to M4 | held by `scripts/check_floorplan.tcl` on the final database | r07, 1248c6e |
 | east and west pin match | offset and layer within one track | met, `scripts/check_floorplan.tcl` | r07, 1248c6e |
 | layers | signals M1 to M7, supply M8 and M9 | signals M2 to M7; supply on M1 rails, M8 and M9 straps | r07, 0eb3319 |
-| static IR drop | 3% per rail | 1.76% VDD, 2.46% VSS at 68.0 mW of workload power, sign-off (3.81% and 5.95% in r08, whose pin channels had lost a strap) | r09, 67a69b8 |
+| static IR drop | 3% per rail | 1.75% VDD, 2.46% VSS at 68.1 mW of workload power, sign-off | r10, efd25cb |
 | SLVT share | at most 25% of cells | 2.03% (clock tree buffers), `make vt-mix` | r07, 1248c6e |
 | unknown control outputs after reset | none | none in `make four-state` | 6c37292 |
 | bench coverage | 90% of lines and branches | 99.7% of lines, 99.2% of branches | d313b62 |
 | mutants | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 (default draw); 27 of 30, 19 of 20 (`--seed 2`) | d313b62 |
 | hit window | corners within 9 cycles of acceptance | RTL assertion holds in all twelve bench runs | bench, 41da245 |
 | throughput goal | `query_cycles * lanes / 4` at most 64 | 128.00 x 2 / 4 = 64.0, sign-off goals check | r07, 1248c6e |
-| size | about 50,000 placed cells | 59,018 cells synthesized, 72,311 after global route at `LANES` = 2 | r09, 67a69b8 |
+| size | about 50,000 placed cells | 59,018 cells synthesized, 72,458 placed after the ECO's first pass at `LANES` = 2 | r10, efd25cb |
 | timing models | within 3% of the period at every port | every arc within 28.29 ps except `pt_tready` hold (171.0 ps at SS) | r07, 1248c6e |
 | two abutted instances | DRC clean | 0 markers at the seam in a 10 um window (`make pair-drc` on the routed GDS of r07) | r07, a57b486 |
 
