@@ -1,12 +1,15 @@
 # second ECO pass, on the routed database of the first (flow/eco.tcl): slew and hold
 # repair on its extracted parasitics, legalization of the new cells only, and
-# a reroute of every net whose pins changed or moved, of the nets of their
-# neighbours and of every net that the router left with a fault; the other
-# wires stay. The first pass repairs on parasitics that go stale on every net
-# that its edits change (a buffered net keeps the extracted wire of the whole
-# net), so its routed result can miss hold where the estimate met it: in
-# runs/r10 a slew buffer took 25 fF off a register output, and hold at two
-# SRAM address pins fell from +11.8 ps to -37.3 ps at FF.
+# a detailed route of the whole block again from its guides, as in the first
+# pass. In runs/r10 this pass kept the wires of the nets that it had not
+# changed: its router stopped on a scan-enable pin without an access point
+# (DRT-1231) in its first iteration, and the reroute that frees every
+# scan-enable net stood at 682 violations after six iterations.
+# The first pass of r10 repaired on parasitics that went stale on every net
+# that its edits changed (a buffered net kept the extracted wire of the whole
+# net), so its routed result missed hold where the estimate met it: a slew
+# buffer took 25 fF off a register output, and hold at two SRAM address pins
+# fell from +11.8 ps to -37.3 ps at FF.
 set ::flow_corners {ss tt ff}
 set ::flow_slvt_logic 1
 source flow/corners.tcl
@@ -16,7 +19,7 @@ source flow/slew_fix.tcl
 set build $::env(FLOW_BUILD)
 set reports $build/reports
 file mkdir $reports
-set eco_route_iterations 8
+set eco_route_iterations 6
 
 read_db $build/7_1_eco.odb
 # repair may swap a logic cell to its SLVT twin, which has the same layout
@@ -84,23 +87,6 @@ foreach net [$block getNets] {
   dict set before_nets [$net getName] [net_pins $net]
 }
 
-# nets that the router left with a fault
-set fault_nets {}
-set route_faults 0
-set report [open $reports/eco_drc.rpt r]
-while {[gets $report line] >= 0} {
-  if {[regexp {^\s*srcs:\s*(.*)$} $line -> sources]} {
-    incr route_faults
-    foreach source $sources {
-      if {[regsub {^net:} $source {} name]} {
-        dict set fault_nets $name 1
-      }
-    }
-  }
-}
-close $report
-puts "eco: $route_faults routing faults left by the router, on [dict size $fault_nets] nets"
-
 global_route -start_incremental
 
 set slew_buffers [fix_slew BUFx4_ASAP7_75t_L]
@@ -149,11 +135,15 @@ foreach inst [$block getInsts] {
 # no optimize_mirroring here: it would flip locked, routed cells too
 global_connect
 
-# the router keeps a net's wires unless they are destroyed: every net whose
-# pins changed, whose cells moved or changed footprint, or that holds a fault
-# is routed again
+# every wire is destroyed and every net keeps its guide, so that the router
+# routes the whole block again from the guides. Where an ECO kept the wires
+# of the nets that it had not touched (runs/r08, r09 and r10), the router
+# stopped five times on a pin of an untouched cell without an access point
+# (DRT-1231).
+# A worker takes a pin only with an access point inside its box; the likely
+# cause, not shown, is that the access points are computed anew for the edited
+# placement while the kept wires still end on the old ones
 set changed_cells 0
-set touched {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before_cells $name]} {
@@ -161,84 +151,40 @@ foreach inst [$block getInsts] {
     if {$location eq [$inst getLocation] && $master eq [footprint $inst] && $orient eq [$inst getOrient]} continue
   }
   incr changed_cells
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
-    }
-  }
 }
+set changed_nets 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
   set name [$net getName]
-  if {[dict exists $fault_nets $name] ||
-      ![dict exists $before_nets $name] || [dict get $before_nets $name] ne [net_pins $net]} {
-    dict set touched $name $net
+  if {![dict exists $before_nets $name] || [dict get $before_nets $name] ne [net_pins $net]} {
+    incr changed_nets
   }
 }
-# the nets of every cell on the same row within 0.5 um of a changed cell are
-# routed again too, since the changed cell can block the access to their pins
-# that their wires use: both of r08's stops (DRT-1231) were on scan-enable
-# pins of cells that the ECO had not touched
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set reach [expr {round(0.5 * [$block getDefUnits])}]
-set by_row {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} continue
-  set box [$inst getBBox]
-  dict lappend by_row [$box yMin] [list [$box xMin] [$box xMax] $inst]
-}
-set neighbour_nets 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before_cells $name]} {
-    lassign [dict get $before_cells $name] location master orient
-    if {$location eq [$inst getLocation] && $master eq [footprint $inst] && $orient eq [$inst getOrient]} continue
-  }
-  set box [$inst getBBox]
-  if {![dict exists $by_row [$box yMin]]} continue
-  foreach entry [dict get $by_row [$box yMin]] {
-    lassign $entry low high other
-    if {$high < [$box xMin] - $reach || $low > [$box xMax] + $reach} continue
-    foreach iterm [$other getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
-      if {![dict exists $touched [$net getName]]} {
-        dict set touched [$net getName] $net
-        incr neighbour_nets
-      }
-    }
-  }
-}
-puts "eco: $neighbour_nets nets of neighbouring cells routed again"
-dict for {name net} $touched {
+puts "eco: $slew_buffers slew buffers, $inserted delay cells, $changed_cells cells new, moved or resized, $changed_nets nets with new pins"
+# the global router gives the nets with new pins their guides; the others
+# keep the guides of the first route
+global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+set destroyed 0
+set unguided 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
+    incr destroyed
+  }
+  if {[llength [$net getGuides]] == 0 && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    incr unguided
   }
 }
-puts "eco: $slew_buffers slew buffers, $inserted delay cells, $changed_cells cells new, moved or resized, [dict size $touched] nets rerouted"
-global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
-
-# the global router leaves a guide on every net, and the detailed router, in a
-# session of its own, routes every net that has guides again over its old
-# wires: the first ECO of this block reached 2.1 million faults that way. Only
-# the nets without wires keep their guides, so the rest stay as they are.
-set guided 0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  if {[$net getWire] ne "NULL"} {
-    $net clearGuides
-  } else {
-    incr guided
-  }
+puts "eco: $destroyed nets lost their wires, $unguided nets with two pins or more have no guide"
+if {$unguided > 0} {
+  error "eco: $unguided nets have no guide for the router"
 }
-puts "eco: $guided nets without wires keep their guides"
 check_placement -verbose
 write_db $build/7_2_eco_placed.odb
 
-# the router's first iteration covers the whole block; the later ones only the
-# regions with faults
+# as many iterations as the first route (flow/droute.tcl)
 set_thread_count $::env(FLOW_ROUTE_THREADS)
 detailed_route -output_drc $reports/eco_hold_drc.rpt -verbose 1 -droute_end_iter $eco_route_iterations
 set_thread_count $::env(FLOW_THREADS)
