@@ -28,6 +28,10 @@ set clock_buffer_lef $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 set clock_buffer_lib $liberty_dir/asap7sc7p5t_INVBUF_SLVT_SS_nldm_220122.lib.gz
 set clock_buffer BUFx12_ASAP7_75t_SL
 set clock_root_buffer BUFx24_ASAP7_75t_SL
+
+# the SLVT twins of the logic cells, which the ECO swaps in on setup paths;
+# every later reader of the netlist needs them
+set slvt_logic_libs [lmap lib [lsearch -all -inline -not $stdcell_libs *INVBUF*] {string map {_LVT_ _SLVT_} $lib}]
 set slvt_cells *_ASAP7_75t_SL
 
 # weak drives and scan cells stay out of mapping and repair

@@ -4,7 +4,7 @@ source $platform_dir/liberty_suppressions.tcl
 # one corner a session, so that no view takes another corner's delays
 set corner $::env(VIEWS_CORNER)
 set corner_tag [dict get {ss _SS_ tt _TT_ ff _FF_} $corner]
-foreach lib [concat $stdcell_libs [list $sequential_lib $clock_gate_lib $clock_buffer_lib]] {
+foreach lib [concat $stdcell_libs $slvt_logic_libs [list $sequential_lib $clock_gate_lib $clock_buffer_lib]] {
   read_liberty [string map [list _SS_ $corner_tag] $lib]
 }
 foreach lib $macro_libs {
@@ -12,6 +12,19 @@ foreach lib $macro_libs {
 }
 read_db $::env(VIEWS_ODB)
 set views $::env(VIEWS_DIR)
+
+# a cell without a Liberty view would be timed as a black box
+set unviewed {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [llength [get_lib_cells -quiet */[$master getName]]] > 0} continue
+  set types [lmap mterm [$master getMTerms] {$mterm getSigType}]
+  if {[llength [lsearch -all -inline -not -regexp $types {POWER|GROUND}]] == 0} continue
+  dict incr unviewed [$master getName]
+}
+if {[dict size $unviewed] > 0} {
+  error "views: [dict size $unviewed] cell types have no Liberty view: [lrange [dict keys $unviewed] 0 9]"
+}
 file mkdir $views
 
 # abstract, netlist and parasitics, from the slow corner's session
