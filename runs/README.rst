@@ -110,7 +110,7 @@ reached.
      - :doc:`r09_channel_grid`
    * - r10
      - efd25cb (ECO first pass, on r09's routed block)
-     - whole sign-off run (SIGNOFF FAIL: gatesim from the bench's reset order, record not written) after the first ECO pass
+     - whole sign-off run (SIGNOFF FAIL: gatesim from the bench's reset order, record not written) after the first ECO pass; the second pass stopped in its reroute
      - -3.70 (sign-off, 10 endpoints)
      - -17.34
      - -37.32 (16 endpoints)

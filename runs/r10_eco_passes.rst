@@ -64,6 +64,8 @@ is in the second pass, and in the first pass for the next run.
 Sign-off on the first pass
 --------------------------
 
+.. image:: r10_layout.png
+
 ``make build/sgs/final.gds``, then ``signoff run signoff/sgs.toml`` in ``func`` and ``shift``,
 without ``--record``:
 
@@ -118,3 +120,97 @@ x = 23.33 to 23.73 um, for example, a VSS stack stands on the rails at y = 15.66
 the core. The router left the same kind of fault in r08, r09 and both ECO routes here, mostly in
 the dense accumulator logic. Fewer cut columns in ``add_pdn_connect`` for M1 to M4 would narrow
 the band; that needs a run from the power grid on.
+
+Second pass
+-----------
+
+``make -o build/sgs/7_1_eco.odb build/sgs/7_2_eco.odb`` with ``flow/eco_hold.tcl`` of commit
+d1cd44c, which kept the wires of the nets that it did not change. On the first pass's extracted
+routing it buffered 9 nets over the slew limit (two of them scan-enable nets with 87 and 95 loads)
+and put in 52 and 3 delay cells for hold at FF and none at TT; 64 cells were legalized and 411
+nets lost their wires, 244 of them nets of neighbouring cells. A trial of ``flow/slew_fix.tcl`` in
+a scratch session had left no pin over the limit on the estimate, and ``beat_data_q[250]_reg/SI``,
+the near load of the 624.6 ps net, at +20.7 ps of hold at FF.
+
+The router stopped in its first iteration with DRT-1231 on
+``u_mem.u_fill.beat_data_q[117]_reg/SE``. The reroute (``flow/eco_reroute.tcl``, round 1), which
+frees every scan-enable net as well (180 of 205 still wired), routed 592 nets from fresh guides:
+9,723, 1,769, 1,339, 820, 729 and 682 violations in six iterations, about 95 minutes. It was stopped
+there, since it was no longer converging and a database with hundreds of faults would not have
+been worth a sign-off run. r10 therefore has no second-pass database, and its sign-off figures are
+the first pass's. Commit ec10631 makes the second pass route the whole block again from the
+guides, as the first pass did; it has not been run.
+
+The bench fix
+-------------
+
+The gate simulation's failure was traced to the bench. ``test_resets`` released ``rst_n`` eight
+``clk`` cycles after asserting it, about 30 ns before ``ring_rst_n`` had been low for its four
+``ring_clk`` cycles, which the specification's power-up rule (Resets) forbids. From some random
+starts the main domain's copy of enable and base then took a ring value from before the ring reset,
+and the first frame fetched bricks outside its base. The RTL bench failed 40 of 200 random starts
+(``+verilator+rand+reset+2``, seeds 1 to 200) in the same way, and the synthesized netlist failed
+seed 4. With ``rst_n`` released one ``clk`` edge after ``ring_rst_n`` (commit 2f545e2), 0 of the
+200 seeds fail and the twelve bench runs pass; the gate simulation of the final netlist has not
+been run again.
+
+Two weaknesses were found on the way and were not run:
+
+- After power-up the specification lets both resets come in any order. From a state with a
+  committed base B, both resets at minimum length with ``rst_n`` released first and a frame header
+  waiting could start the frame with B, since the crossing's held bundle has no reset. The
+  specification's table of meeting requests does not list a frame start against a ring reset.
+- The RTL assertions ``hit_window`` and ``lanes_release`` (``sgs_mem.sv``) fire from some random
+  starts before the first reset, because they are not held off until a reset has been seen.
+
+Own checks on the first pass's final database
+---------------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - ``make scan-shift``
+     - pass on all eight chains (7 x 1,446 and 335)
+   * - ``make vt-mix``
+     - pass: SLVT 1.96% of 72,458 cells
+   * - ``make utilization``
+     - pass: 53.63% from synthesis, 54.40% placed, 59.76% final
+   * - ``make clock-check`` (sign-off's SS parasitics)
+     - fail: clk 294.5 to 474.0 ps, spread 179.4 ps, port registers within 76.6 ps of the mean;
+       ring_clk 165.4 to 189.3 ps
+   * - ``make views``
+     - written, one session a corner (after commit 82f7bea, see below)
+   * - ``make model-agreement``
+     - fail: every port arc within 28.29 ps except ``pt_tready`` hold (173.1 ps at SS, 119.8 at TT,
+       88.1 at FF, as in r07) and ``fill_rdata[155]`` setup at SS (-32.3 ps); 24 of 1,770 arcs
+       untimed
+   * - ``make pair-timing``
+     - seam paths pass at every corner, as views and flat (index bus setup +337.8 ps and hold
+       +152.7 ps at SS flat, ring +9,628.2 ps and +109.6 ps); the flat runs fail on the block's
+       own slack (setup -6.6 ps at SS, hold -13.0 ps at TT and -37.3 ps at FF)
+   * - ``make pair-drc``
+     - pass: 0 markers at the seam in a 10 um window
+
+The first runs of ``views``, ``model-agreement`` and ``pair-timing`` read the LVT logic libraries
+only, while the ECOs had swapped 33 logic cells of 14 types to SLVT. The views session timed them as
+black boxes without a message, and the flat pair run stopped on an unconstrained endpoint
+(``u_fill.pick_brick_q[10]_reg/D``) behind one. Commit 82f7bea reads the SLVT logic libraries in
+all three and makes the views session stop on a cell without a Liberty view; it stopped on this
+netlist without them, and the figures above are from the runs with them. The model-agreement
+figures were the same in both runs.
+
+Not run on r10: ``make four-state`` (the RTL is unchanged) and the gate simulation with the fixed
+bench.
+
+Next
+----
+
+- Run the ECO again from r09's routed database with commits 5fb989c and ec10631: the first pass
+  then sees its edited nets estimated from their placement, and the second routes the whole block
+  again, as the first does (about two hours each at 14 threads).
+- The routing faults at the supply via stacks need a narrower stack on M2 and M3, from the power
+  grid on.
+- Port registers up to 73 ps from the mean and the tree's insertion and skew are still missed
+  (``sgs:clocks``, ``clock-check``).

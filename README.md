@@ -7,7 +7,7 @@ in eight SRAMs, interpolates 16 INT8 channels trilinearly, weights each sample a
 points of a head into an INT16 result. It is one hard macro in ASAP7 for 943 ps (1.06 GHz) at SS,
 arrayed by the SoC as eight abutted instances. The specification is in [doc/](doc/index.rst).
 
-![routed sgs, metal layers](runs/r09_layout.png)
+![routed sgs, metal layers](runs/r10_layout.png)
 
 The design is **not signed off**. The RTL is frozen (commit 2241d7b, "Load the fill beat registers
 in every cycle") and the outline is fixed at a 249.696 x 157.680 um die. The latest run (runs/r10)
@@ -21,8 +21,11 @@ stacks (two shorts to the supply, so LVS fails too), 13 pins are over the slew l
 port registers are up to 73.3 ps from the mean. The gate simulation failed one random start of the
 `resets` run; the cause was the bench, which released the main reset before the ring reset had
 acted against the specification's power-up rule, and is fixed in commit 2f545e2. A second ECO
-pass for slew and hold (commit d1cd44c) was running when this was written. Open items stand in
-`signoff/pending`. Later RTL changes need a reason from a report, a review or a failing test.
+pass for slew and hold (commit d1cd44c) kept the wires of the nets it did not change; its router
+stopped on a pin without an access point and its reroute no longer converged (682 violations after
+six iterations), so it was stopped and r10 has no second-pass database. Both passes now route the
+whole block and estimate edited nets from their placement (commits 5fb989c and ec10631), which has
+not been run yet. Open items stand in `signoff/pending`. Later RTL changes need a reason from a report, a review or a failing test.
 
 ## Targets and results
 
@@ -34,22 +37,22 @@ pass for slew and hold (commit d1cd44c) was running when this was written. Open 
 | routing | no violation | 30 after the ECO's seven router iterations (27 in sign-off: 13 M3 shorts and 13 M3 spacing faults at supply via stacks, 1 M4 at `leaf_ram[1]`) | r10, efd25cb |
 | DRC | clean | clean in the 80 windows checked (sign-off) | r10, efd25cb |
 | slew and capacitance | Liberty limits (320 ps slew) | 13 pins over the slew limit at SS (worst `_078573_/A`, 624.6 ps), 27 at TT, 61 at FF; capacitance met, sign-off | r10, efd25cb |
-| scan | eight chains, every flop | 7 x 1,446 on `clk`, 335 on `ring_clk`, ordered along the tree; `make scan-shift` passes on the final database | r07, 1248c6e |
-| port budgets and pass-through (R8) | 330 ps inside west and east, 4 ns ring | abutted pair at every corner: index bus setup +344.4 ps and hold +149.7 ps at SS flat, ring +9,641.7 ps and +115.4 ps | r07, 1248c6e |
-| outline | 54% start, 1.6:1 | 53.6% from the frozen synthesis, 249.696 x 157.680 um die; 58.5% final (`make utilization`) | r07, 4c0b4c7 |
+| scan | eight chains, every flop | 7 x 1,446 on `clk`, 335 on `ring_clk`, ordered along the tree; `make scan-shift` passes on the final database | r10, efd25cb |
+| port budgets and pass-through (R8) | 330 ps inside west and east, 4 ns ring | abutted pair at every corner: index bus setup +337.8 ps and hold +152.7 ps at SS flat, ring +9,628.2 ps and +109.6 ps; the flat runs fail on the block's own slack | r10, efd25cb (views of 82f7bea) |
+| outline | 54% start, 1.6:1 | 53.6% from the frozen synthesis, 249.696 x 157.680 um die; 59.8% final (`make utilization`) | r10, efd25cb; r07, 4c0b4c7 |
 | keep-out | 15 x 15 um north-east, no cells, no M1 to M4 | held by `scripts/check_floorplan.tcl` on the final database | r07, 1248c6e |
 | east and west pin match | offset and layer within one track | met, `scripts/check_floorplan.tcl` | r07, 1248c6e |
 | layers | signals M1 to M7, supply M8 and M9 | signals M2 to M7; supply on M1 rails, M8 and M9 straps | r07, 0eb3319 |
 | static IR drop | 3% per rail | 1.75% VDD, 2.46% VSS at 68.1 mW of workload power, sign-off | r10, efd25cb |
-| SLVT share | at most 25% of cells | 2.03% (clock tree buffers), `make vt-mix` | r07, 1248c6e |
+| SLVT share | at most 25% of cells | 1.96% (clock tree buffers and ECO swaps), `make vt-mix` | r10, efd25cb |
 | unknown control outputs after reset | none | none in `make four-state` | 6c37292 |
 | bench coverage | 90% of lines and branches | 99.7% of lines, 99.2% of branches | d313b62 |
 | mutants | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 (default draw); 27 of 30, 19 of 20 (`--seed 2`) | d313b62 |
 | hit window | corners within 9 cycles of acceptance | RTL assertion holds in all twelve bench runs | bench, 41da245 |
 | throughput goal | `query_cycles * lanes / 4` at most 64 | 128.00 x 2 / 4 = 64.0, sign-off goals check | r07, 1248c6e |
 | size | about 50,000 placed cells | 59,018 cells synthesized, 72,458 placed after the ECO's first pass at `LANES` = 2 | r10, efd25cb |
-| timing models | within 3% of the period at every port | every arc within 28.29 ps except `pt_tready` hold (171.0 ps at SS) | r07, 1248c6e |
-| two abutted instances | DRC clean | 0 markers at the seam in a 10 um window (`make pair-drc` on the routed GDS of r07) | r07, a57b486 |
+| timing models | within 3% of the period at every port | every arc within 28.29 ps except `pt_tready` hold (173.1 ps at SS) and `fill_rdata[155]` setup at SS (-32.3 ps) | r10, efd25cb (views of 82f7bea) |
+| two abutted instances | DRC clean | 0 markers at the seam in a 10 um window (`make pair-drc` on the routed GDS) | r10, efd25cb |
 
 ## Use
 
