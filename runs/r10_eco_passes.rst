@@ -10,7 +10,7 @@ pins without access points (DRT-1231) in r08 and r09.
   guides that every net keeps. The slowest leaf clock nets are split first: a leaf whose register
   clock pins see more than 55 ps of slew at TT gets a second buffer of the driver's master for the
   farther half of its sinks.
-- Second pass (``flow/eco_hold.tcl``): slew and hold repair on the first pass's extracted
+- Second pass (``flow/eco_hold.tcl``, commit d1cd44c): slew and hold repair on the first pass's extracted
   routing, and a reroute of only the nets that it changes, their neighbours' nets and the nets
   with router faults.
 
@@ -33,7 +33,7 @@ as not leaf nets; dummy loads are now left on the driver's net.
    * - before, own extraction
      - setup -24.71 ps, hold -4.31 ps at FF, +0.55 at TT, -1.67 at SS
    * - clock leaves
-     - 16 accumulator slot leaves split (56 to 82 ps at TT before)
+     - 16 accumulator slot leaves split (55.3 to 82.1 ps at TT before)
    * - ``repair_design -slew_margin 5``
      - 20 nets, 7 buffers, 1 resize
    * - ``repair_timing -setup -setup_margin 10``
@@ -54,9 +54,10 @@ was not run again.
 The hold miss is new. At FF, ``corner_low[14]_reg/QN`` reached ``brick_ram[6]`` ``addr_in[2]``
 37.3 ps early, where the same path had 11.8 ps of hold slack before the pass. Before it, QN drove
 25.0 fF with 152.7 ps of slew; ``repair_design`` put a buffer in front of the far loads, and QN
-then drove 1.9 fF. The repair read the extracted parasitics alone, and an edited net kept the
-extracted wire of the whole net, so the hold passes still saw the slow QN and left the path
-alone. ``est::set_parasitics_src placement`` after reading the parasitics (with the estimator set
+then drove 1.9 fF. The repair read the extracted parasitics alone, and an edited net most likely
+kept the extracted wire of the whole net, so that the hold passes still saw the slow QN and left
+the path alone; a scratch session showed edited nets estimated anew once the estimator's source
+was set. ``est::set_parasitics_src placement`` after reading the parasitics (with the estimator set
 up first by ``estimate_parasitics -placement``, since asking for one net before that stopped the
 tool with signal 11) makes every net whose pins change be estimated again from its placement. It
 is in the second pass, and in the first pass for the next run.
@@ -101,12 +102,12 @@ without ``--record``:
        2 shorts to the supply in LVS
    * - IR drop, DRC
      - pass
-     - pass (1.75% VDD, 2.46% VSS; 258 rules)
+     - pass (1.75% VDD, 2.46% VSS; 258 rules in 80 of 400 windows)
 
 ``gatesim`` failed one run: ``final/test=resets`` from random register values with seed 2
 (``fill address c56cf96000 is no brick of the frame at base 0000000000`` from cycle 751 on). The
-same test passes from seeds 1 and 3 and from all ones on this netlist, and from every start on
-the synthesized one; ``equiv`` proved the two netlists' registers, clocks and resets equal, so
+same test passes from seeds 1 and 3 and from all ones on this netlist, and from all four starts
+on the synthesized one; ``equiv`` proved the two netlists' registers, clocks and resets equal, so
 only the random start differs. ``record`` failed because the run was made without ``--record``
 and setup and hold moved by more than the tolerance from r09's recorded figures.
 
