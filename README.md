@@ -15,7 +15,7 @@ takes r09's routed block (flow of commit 67a69b8) through a new ECO whose first 
 setup and hold and then routes the whole block again from its guides (commit efd25cb), so that its
 router no longer stops on pins without access points. A whole `signoff run` in `func` and `shift`
 on the result ended SIGNOFF FAIL: setup came to -3.7 ps at SS (from -24.7) and the clock-pin slew
-target is met (57.0 ps at TT), but hold fell to -37.3 ps at FF, because the first pass repaired on
+target is met (57.0 ps at TT), but hold fell to -37.3 ps at FF, most likely because the first pass repaired on
 parasitics that stayed stale on the nets it edited. The routing keeps 27 faults at the supply via
 stacks (two shorts to the supply, so LVS fails too), 13 pins are over the slew limit at SS, and
 port registers are up to 73.3 ps from the mean. The gate simulation failed one random start of the
@@ -25,7 +25,9 @@ pass for slew and hold (commit d1cd44c) kept the wires of the nets it did not ch
 stopped on a pin without an access point and its reroute no longer converged (682 violations after
 six iterations), so it was stopped and r10 has no second-pass database. Both passes now route the
 whole block and estimate edited nets from their placement (commits 5fb989c and ec10631), which has
-not been run yet. Open items stand in `signoff/pending`. Later RTL changes need a reason from a report, a review or a failing test.
+not been run yet. A weakness found on the way and not run: outside power-up, a frame that starts
+right after both resets can take the base from before the ring reset (runs/r10). Open items stand
+in `signoff/pending`. Later RTL changes need a reason from a report, a review or a failing test.
 
 ## Targets and results
 
