@@ -16,6 +16,7 @@ source flow/corners.tcl
 source flow/checks.tcl
 source flow/hold_fix.tcl
 source flow/slew_fix.tcl
+source flow/stack_trim.tcl
 set build $::env(FLOW_BUILD)
 set reports $build/reports
 file mkdir $reports
@@ -91,6 +92,11 @@ global_route -start_incremental
 
 set slew_buffers [fix_slew BUFx4_ASAP7_75t_L]
 
+# setup on the extracted wires, as in the first pass: the first pass of r10
+# met setup on its own extraction (+2.26 ps) and missed it by 3.70 ps in
+# sign-off, so the margin stays 10 ps
+repair_timing -setup -setup_margin 10 -skip_pin_swap
+
 # hold at the fast and the typical corner; hold keeps 6 ps at FF, since the
 # abutted pair's flat timing read hold inside a block a few ps worse than the
 # block alone. Each delay cell goes in front of one load pin, so the net that
@@ -134,6 +140,12 @@ foreach inst [$block getInsts] {
 }
 # no optimize_mirroring here: it would flip locked, routed cells too
 global_connect
+
+# the supply stacks on the rails keep two cuts a level from M1 to M4, so that
+# their M3 pads block 4 tracks, not 10 (flow/stack_trim.tcl); the router
+# below then routes every wire against the narrower pads
+set trimmed [trim_stacks 2]
+puts "eco: $trimmed supply vias narrowed"
 
 # every wire is destroyed and every net keeps its guide, so that the router
 # routes the whole block again from the guides. Where an ECO kept the wires

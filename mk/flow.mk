@@ -88,7 +88,7 @@ $(FLOW_BUILD)/7_1_eco.odb: $(FLOW_BUILD)/7_route.odb flow/eco_extract.tcl flow/e
 
 # the ECO's second pass: slew and hold repair on the first pass's extracted
 # routing, and again a detailed route of the whole block from its guides
-$(FLOW_BUILD)/7_2_eco.odb: $(FLOW_BUILD)/7_1_eco.odb flow/eco_hold.tcl flow/eco_reroute.tcl flow/hold_fix.tcl flow/slew_fix.tcl flow/corners.tcl flow/platform.tcl flow/checks.tcl $(FLOW_SDC)
+$(FLOW_BUILD)/7_2_eco.odb: $(FLOW_BUILD)/7_1_eco.odb flow/eco_hold.tcl flow/stack_trim.tcl flow/eco_reroute.tcl flow/hold_fix.tcl flow/slew_fix.tcl flow/corners.tcl flow/platform.tcl flow/checks.tcl $(FLOW_SDC)
 	@rm -f $@
 	@echo "flow: eco_hold"
 	@/usr/bin/time -f "eco_hold: %e s, %M kB" -o $(FLOW_LOGS)/eco_hold.time \
