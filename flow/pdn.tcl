@@ -156,6 +156,12 @@ foreach net {VDD VSS} {
 }
 puts "pdn: $lengthened M2 pads of the rail stacks lengthened"
 
+# the stacks keep two cuts a level from M1 to M4, so that their M3 pads block
+# 4 tracks, not 10, on every rail under a strap; every router fault that the
+# router left in runs/r08, r09 and r10 lay at such a pad (flow/stack_trim.tcl)
+source flow/stack_trim.tcl
+puts "pdn: [trim_stacks 2] supply vias narrowed"
+
 # M8 straps join each pair of facing M9 straps. pdngen cannot build them,
 # because an M8 strap over the rails blocks every stack of the other net
 # beneath it, and the rails left floating stop pdngen with PDN-0179. They

@@ -4,7 +4,12 @@ FLOW_ROUTE_THREADS ?= 14
 FLOW_BUILD ?= build/sgs
 FLOW_PERIOD_PS ?= 943
 FLOW_PLACE_DENSITY ?= 0.60
-FLOW_CLOCK_TREE ?= stock
+# the tree of flow/clock_tree.tcl: on r09's scan database, after the tree
+# stage's repair, its registers spread 32.4 ps at SS on the placement estimate
+# and the port registers lay within 16.1 ps of the mean, where the stock
+# tree's spread 129.4 and 67.1 ps; setup stood at -12.9 ps there, against
+# -0.5 ps with the stock tree
+FLOW_CLOCK_TREE ?= own
 FLOW_LOGS := $(FLOW_BUILD)/logs
 FLOW_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 FLOW_COMMON := flow/platform.tcl flow/load.tcl flow/checks.tcl
@@ -52,7 +57,7 @@ $(FLOW_BUILD)/synth.v: flow/synth.tcl flow/platform.tcl design.json $(FLOW_RTL)
 $(FLOW_BUILD)/1_floorplan.odb: $(FLOW_BUILD)/synth.v flow/floorplan.tcl $(FLOW_COMMON) $(FLOW_SDC)
 	$(call flow_openroad,floorplan)
 
-$(FLOW_BUILD)/2_pdn.odb: $(FLOW_BUILD)/1_floorplan.odb flow/pdn.tcl $(FLOW_COMMON)
+$(FLOW_BUILD)/2_pdn.odb: $(FLOW_BUILD)/1_floorplan.odb flow/pdn.tcl flow/stack_trim.tcl $(FLOW_COMMON)
 	$(call flow_openroad,pdn)
 
 $(FLOW_BUILD)/3_place.odb: $(FLOW_BUILD)/2_pdn.odb flow/place.tcl $(FLOW_COMMON) $(FLOW_SDC)
