@@ -90,12 +90,16 @@ foreach net [$block getNets] {
 
 global_route -start_incremental
 
-set slew_buffers [fix_slew BUFx4_ASAP7_75t_L]
+# setup on the extracted wires: in r11 this step left +10.2 ps at a margin of
+# 10 ps on its estimate, the whole-block reroute then +3.25 ps on the flow's
+# extraction and -2.22 ps in sign-off (fill_arready to u_fill.state_q[13]),
+# so the margin is 15 ps
+repair_timing -setup -setup_margin 15 -skip_pin_swap
 
-# setup on the extracted wires, as in the first pass: the first pass of r10
-# met setup on its own extraction (+2.26 ps) and missed it by 3.70 ps in
-# sign-off, so the margin stays 10 ps
-repair_timing -setup -setup_margin 10 -skip_pin_swap
+# slew after setup: in r11 the setup repair ran after this step and took out
+# two of its nine buffers (an unbuffering move), those on the two scan-enable
+# nets of 95 and 87 loads, whose far pins then stayed up to 342.6 ps at FF
+set slew_buffers [fix_slew BUFx4_ASAP7_75t_L]
 
 # hold at the fast and the typical corner; hold keeps 6 ps at FF, since the
 # abutted pair's flat timing read hold inside a block a few ps worse than the

@@ -105,8 +105,17 @@ set leaf_x [on_site [expr {$x + $leaf_gap}]]
 set leaf_height 42.0
 place_macro -macro_name [dict get $leaves 0] \
   -location [list $leaf_x [expr {$core_top - $leaf_height}]] -orientation MY
+# the lowest pin of leaf_ram[0] (rd_out[0], M4, 0.048 um above its edge) lay
+# 0.048 um from the M4 blockage of an abutting leaf_ram[1], where the wide-metal
+# spacing is 0.072 um: the router's fault at leaf_ram[1] in r08 to r11. The
+# lower leaf moves down by 12 M4 pitches (0.576 um), so that its pins stay on
+# the M4 tracks, as those of every other SRAM, and no cell is placed in the gap
+set leaf_stack_gap 0.576
 place_macro -macro_name [dict get $leaves 1] \
-  -location [list $leaf_x [expr {$core_top - 2 * $leaf_height}]] -orientation MY
+  -location [list $leaf_x [expr {$core_top - 2 * $leaf_height - $leaf_stack_gap}]] -orientation MY
+set gap_top [expr {round(($core_top - $leaf_height) * $dbu)}]
+odb::dbBlockage_create $block [expr {round($leaf_x * $dbu)}] [expr {$gap_top - round($leaf_stack_gap * $dbu)}] \
+  [expr {round(($leaf_x + $brick_width) * $dbu)}] $gap_top
 
 # the tags and fill control need a strip east of the leaves beside the keep-out
 set keepout 15.0
