@@ -22,20 +22,25 @@ set_global_routing_layer_adjustment M3 0.35
 
 global_route -congestion_iterations 50 -congestion_report_file $reports/groute_congestion.rpt -verbose
 
+# after each repair every net is routed again, not only those that the repair
+# moved: with the tree of flow/clock_tree.tcl the incremental route after
+# setup repair stopped with overflow (GRT-0116, r12), where a full route of the
+# same database had none on any layer
+proc route_again {name} {
+  detailed_placement
+  global_route -congestion_iterations 50 -congestion_report_file $::reports/groute_congestion_$name.rpt
+}
+
 # repair on the routed estimate, then route again what repair moved
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 repair_design
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $reports/groute_congestion_repair_design.rpt
+route_again repair_design
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 5
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $reports/groute_congestion_repair_timing.rpt
+route_again repair_timing
 
 # hold, at most three passes of batch repair on the routed estimate, with 8 ps
 # kept at FF, since detailed routing took up to 25 ps more from the SRAMs'
@@ -46,9 +51,7 @@ for {set pass 1} {$pass <= 3} {incr pass} {
   if {[fix_hold 8.0 BUFx2_ASAP7_75t_L 9.0 20.0 10.0] == 0} {
     break
   }
-  global_route -start_incremental
-  detailed_placement
-  global_route -end_incremental -congestion_report_file $reports/groute_congestion_hold_$pass.rpt
+  route_again hold_$pass
 }
 
 global_connect
