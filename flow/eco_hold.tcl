@@ -93,10 +93,10 @@ global_route -start_incremental
 # setup on the extracted wires: in r11 this step left +10.2 ps at a margin of
 # 10 ps on its estimate, the whole-block reroute then +3.25 ps on the flow's
 # extraction and -2.22 ps in sign-off (fill_arready to u_fill.state_q[13]),
-# so the margin is 15 ps. Only sizing and threshold swaps: with buffering
-# allowed at this margin, the repair stopped on a net whose incremental global
-# route it could not follow (RSZ-0074, r11)
-repair_timing -setup -setup_margin 15 -skip_pin_swap -skip_buffering -skip_gate_cloning
+# so the margin is 15 ps. Only sizing and threshold swaps: with buffering or
+# buffer removal allowed at this margin, the repair stopped on a net whose
+# incremental global route it could not follow (RSZ-0074, r11, twice)
+repair_timing -setup -setup_margin 15 -skip_pin_swap -skip_buffering -skip_gate_cloning -skip_buffer_removal
 
 # slew after setup: in r11 the setup repair ran after this step and took out
 # two of its nine buffers (an unbuffering move), those on the two scan-enable
