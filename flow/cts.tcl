@@ -96,27 +96,9 @@ report_clock_arrivals clk ff
 
 # scan order along the tree, before any hold repair
 source flow/scan_order.tcl
-estimate_parasitics -placement
 
-# repair: setup at the slow corner, then hold at the fast one
-repair_design
-repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 5 -max_buffer_percent 20
-
+# the repair runs in a session of its own (flow/cts_repair.tcl): in r08 and
+# r12 repair_design stopped with signal 11 in the timer's network in the
+# session in which the scan reorder had deleted its unloaded buffers
 global_connect
-check_supply_pins cts
-detailed_placement
-optimize_mirroring
-check_placement -verbose
-check_macros cts
-write_db $build/5_cts.odb
-
-estimate_parasitics -placement
-report_clock_skew
-report_clock_arrivals clk ss
-report_clock_arrivals ring_clk ss
-report_worst_slack -max
-report_tns -max
-report_worst_slack -min
-report_tns -min
-report_design_area
+write_db $build/5_cts_tree.odb

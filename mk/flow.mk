@@ -66,8 +66,9 @@ $(FLOW_BUILD)/3_place.odb: $(FLOW_BUILD)/2_pdn.odb flow/place.tcl $(FLOW_COMMON)
 $(FLOW_BUILD)/4_scan.odb: $(FLOW_BUILD)/3_place.odb flow/scan.tcl $(FLOW_COMMON) $(FLOW_SDC)
 	$(call flow_openroad,scan)
 
-$(FLOW_BUILD)/5_cts.odb: $(FLOW_BUILD)/4_scan.odb flow/cts.tcl flow/clock_tree.tcl flow/scan_order.tcl flow/corners.tcl flow/platform.tcl flow/checks.tcl $(FLOW_SDC)
+$(FLOW_BUILD)/5_cts.odb: $(FLOW_BUILD)/4_scan.odb flow/cts.tcl flow/cts_repair.tcl flow/clock_tree.tcl flow/scan_order.tcl flow/corners.tcl flow/platform.tcl flow/checks.tcl $(FLOW_SDC)
 	$(call flow_openroad,cts)
+	$(call flow_openroad,cts_repair)
 
 $(FLOW_BUILD)/6_groute.odb: $(FLOW_BUILD)/5_cts.odb flow/groute.tcl flow/hold_fix.tcl flow/corners.tcl flow/platform.tcl flow/checks.tcl $(FLOW_SDC)
 	$(call flow_openroad,groute)
