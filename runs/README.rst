@@ -118,3 +118,13 @@ reached.
      - 30 after the ECO's seventh iteration (27 in sign-off); DRC clean in the 80 windows checked
      - 72,458
      - :doc:`r10_eco_passes`
+   * - r11
+     - 74d71be (ECO second pass, on r10's first-pass database)
+     - whole recorded sign-off run (SIGNOFF OPEN, 24 passed) after the second ECO pass with the supply stacks narrowed
+     - -2.22 (sign-off, 3 endpoints)
+     - -4.76
+     - +1.32
+     - 0
+     - 13 after the ECO's seventh iteration (1 in sign-off, at ``leaf_ram[1]``); DRC clean in the 80 windows checked; LVS clean
+     - 72,519
+     - :doc:`r11_second_pass`
