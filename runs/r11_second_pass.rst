@@ -193,4 +193,13 @@ Committed after this run, not yet run to the end (the run is r12):
   network in the session whose scan reorder had deleted 29 unloaded buffers, as in r08. With the
   split, r12's tree stage (all the changes above) ended with registers at 355.1 to 387.9 ps at SS
   on the placement estimate (32.8 ps spread), port registers within 15.9 ps of the mean, setup
-  +5.66 ps and hold -2.64 ps (its stage log); r12 is in global routing.
+  +5.66 ps and hold -2.64 ps (its stage log).
+
+r12's global-route stage (2,834 s at 2 threads) then ended with the registers at 371.7 to 461.9 ps on
+the global-route estimate (90.3 ps spread, port registers within 49.2 ps of the mean), setup
+-159.8 ps (TNS -2,852 ps) and hold -23.4 ps, after its hold repair had put in 1,664, 1,088 and 211
+delay cells in three rounds (r09 with the stock tree: -30.2 ps and -6.4 ps). The worst path read
+in a scratch session runs from ``brick_ram[5]`` ``rd_out[109]`` through an INVx1 that drives
+51.6 fF with 500 ps of slew and an AO21x1 with 302 ps into ``corner_buffer[1].by_group[837]``; no
+repair ran after the hold rounds. r12 was therefore not routed, and stays at global route for the
+next run: the hold repair and the tree's global-route latency need another look first.

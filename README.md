@@ -34,7 +34,7 @@ changes need a reason from a report, a review or a failing test.
 |---|---|---|---|
 | main clock setup | 943 ps | -2.22 ps worst slack at SS, 3 endpoints (`fill_arready` to `u_fill.state_q[13]`), TNS -4.76 ps, sign-off, after the ECO's second pass | r11, 74d71be |
 | hold | 8 ps uncertainty, every corner | met: +1.3 ps at FF, +13.8 ps at TT, +25.6 ps at SS, sign-off | r11, 74d71be |
-| clock tree | insertion 350 ps, skew 80 ps, port registers within 40 ps of the mean | stock tree: clock-pin slew 57.3 ps at TT (met); port registers up to 73.3 ps from the mean at SS (130 of 916 over 47.2), sign-off; clk 294.8 to 474.0 ps at SS, skew 179.2 ps (`make clock-check`); missed after four attempts. The tree of `flow/clock_tree.tcl` spread 32.8 ps (355.1 to 387.9 ps) with port registers within 15.9 ps after the tree stage's repair on r12's placement estimate, not yet routed | r11, 74d71be; r06; r08; r12 (dba0981) |
+| clock tree | insertion 350 ps, skew 80 ps, port registers within 40 ps of the mean | stock tree: clock-pin slew 57.3 ps at TT (met); port registers up to 73.3 ps from the mean at SS (130 of 916 over 47.2), sign-off; clk 294.8 to 474.0 ps at SS, skew 179.2 ps (`make clock-check`); missed after four attempts. The tree of `flow/clock_tree.tcl` spread 32.8 ps (355.1 to 387.9 ps) with port registers within 15.9 ps after the tree stage's repair on r12's placement estimate, but 90.3 ps (371.7 to 461.9 ps) and 49.2 ps on its global-route estimate, where setup stood at -159.8 ps, so r12 was not routed | r11, 74d71be; r06; r08; r12 (dba0981) |
 | routing | no violation | 13 after the ECO's seven router iterations, 1 in sign-off (M4 spacing at `leaf_ram[1]`, from the floorplan); no short, no open, LVS clean | r11, 74d71be |
 | DRC | clean | clean in the 80 windows checked (sign-off) | r11, 74d71be |
 | slew and capacitance | Liberty limits (320 ps slew) | SS met (319.7 ps worst); 9 pins over at TT and 59 at FF (worst `_079650_/A1`, 342.6 ps at FF) on three nets; capacitance met, sign-off | r11, 74d71be |
