@@ -4,12 +4,12 @@ FLOW_ROUTE_THREADS ?= 14
 FLOW_BUILD ?= build/sgs
 FLOW_PERIOD_PS ?= 943
 FLOW_PLACE_DENSITY ?= 0.60
-# the tree of flow/clock_tree.tcl: on r09's scan database, after the tree
-# stage's repair, its registers spread 32.4 ps at SS on the placement estimate
-# and the port registers lay within 16.1 ps of the mean, where the stock
-# tree's spread 129.4 and 67.1 ps; setup stood at -12.9 ps there, against
-# -0.5 ps with the stock tree
-FLOW_CLOCK_TREE ?= own
+# the stock tree, which r11's database has. The tree of flow/clock_tree.tcl
+# (FLOW_CLOCK_TREE=own) spread 32.8 ps at SS after the tree stage's repair on
+# r12's placement estimate, against 129.4 ps for the stock tree on r09's, but
+# 90.3 ps on r12's global-route estimate, where setup stood at -159.8 ps after
+# the hold repair (r09 with the stock tree: -30.2 ps), so it is not the default
+FLOW_CLOCK_TREE ?= stock
 FLOW_LOGS := $(FLOW_BUILD)/logs
 FLOW_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 FLOW_COMMON := flow/platform.tcl flow/load.tcl flow/checks.tcl

@@ -176,7 +176,8 @@ Committed after this run, not yet run to the end (the run is r12):
   that its pins stay on the M4 tracks, with a placement blockage over the gap.
 - ``flow/pdn.tcl`` (commit 05e367b): the grid gets the two-cut stacks from the start; the ECO's trim
   then finds nothing.
-- ``mk/flow.mk`` (commit 05e367b): the tree of ``flow/clock_tree.tcl`` is the default. On r09's scan
+- ``mk/flow.mk`` (commit 05e367b): the tree of ``flow/clock_tree.tcl`` became the default, and was
+  made the stock tree's alternative again after r12's global route (below). On r09's scan
   database, after the tree stage's repair, its registers spread 32.4 ps at SS on the placement
   estimate (379.5 to 412.0 ps) and the port registers lay within 16.1 ps of the mean, against
   129.4 and 67.1 ps with the stock tree; setup stood at -12.90 ps there, against -0.53 ps. Its

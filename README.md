@@ -21,9 +21,12 @@ is 2.60% at most. Open: one routing fault at `leaf_ram[1]` (the two leaf SRAMs a
 lowest pin of the upper one lies within the wide-metal spacing of the lower one's blockage), setup
 -2.22 ps at SS on 3 endpoints, 9 pins over the slew limit at TT and 59 at FF on three nets (the
 setup repair took out the slew buffers of two scan-enable nets), and port registers up to 73.3 ps
-from the mean with the stock clock tree. The floorplan now keeps the leaves apart, the grid gets
-the two-cut stacks from the start, the tree of `flow/clock_tree.tcl` is the default and the ECO's
-second pass repairs setup before slew; these have not been run to the end (runs/r11). A weakness
+from the mean with the stock clock tree. Since r11 the floorplan keeps the leaves apart, the grid
+gets the two-cut stacks from the start, global routing routes every net again after each repair,
+the tree stage repairs in a session of its own and the ECO's second pass repairs setup before
+slew. A fresh `make` therefore builds a different database from r11's, which came from r09's flow;
+r12, the first run with these changes and the tree of `flow/clock_tree.tcl`, stopped at global
+route with setup at -159.8 ps and was not routed, so the stock tree stays the default (runs/r11). A weakness
 found before and not run: outside power-up, a frame that starts right after both resets can take
 the base from before the ring reset (runs/r10). Open items stand in `signoff/pending`. Later RTL
 changes need a reason from a report, a review or a failing test.
