@@ -164,8 +164,55 @@ sizing and threshold swaps only. The second try of the pass, from the same first
 a build folder of its own, first stopped twice in the setup repair (RSZ-0074, with buffering and
 then with buffer removal allowed); the third start repaired 31 endpoints from +2.26 ps to
 +15.31 ps on its estimate by 76 resizes (73 threshold swaps), put in all nine slew buffers,
-including those of the two scan-enable nets, and 55 delay cells, and is routing the whole block.
-At this record's commit its router had not finished; the figures above are the first try's.
+including those of the two scan-enable nets, and 53, 2 and 0 delay cells for hold. The stage took
+6,362 s at 12 router threads (29.1 GB peak); the router left 23,208, 3,128, 2,337, 120, 22, 3 and 3
+violations. On the flow's extraction afterwards: setup +0.75 ps (14.6 ps below the repair's
+estimate), hold +0.91 ps at FF, +13.27 at TT, +24.17 at SS.
+
+``make build/sgs/final.gds`` on this database (with the first try's kept aside), then ``signoff
+run signoff/sgs.toml -j 10 --record``; the run's ``runs/signoff.csv`` was not committed, so the
+recorded figures stay the first try's:
+
+.. code-block:: text
+
+   SIGNOFF FAIL sgs (not signed off): 23 passed; failed: lvs, slack; open: routing, clocks,
+   electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. image:: r11b_layout.png
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - first try (commit 74d71be)
+     - second try (commit 63b619c)
+   * - setup at SS
+     - -2.22 ps, 3 endpoints
+     - met, +0.75 ps (``u_mem.replay_valid_q_reg`` to ``leaf_ram[1]`` ``addr_in[5]``)
+   * - hold
+     - met, +1.32 ps at FF
+     - met, +0.91 ps at FF
+   * - slew over 320 ps (SS, TT, FF)
+     - 0, 9, 59 pins (342.6 ps worst)
+     - 4, 0, 8 pins (324.3 ps worst)
+   * - routing
+     - 1 fault (``leaf_ram[1]``)
+     - 3 faults: ``leaf_ram[1]``, and an M3 short and an M3 spacing fault between ``VSS`` and two
+       signal nets near (62.5, 17.3 to 23.2) um, one of them the output of a slew buffer
+   * - LVS
+     - pass
+     - 1 short, ``VSS`` to ``net19955``
+   * - port registers from the mean at SS
+     - 73.3 ps
+     - 72.2 ps
+   * - IR drop
+     - 1.86% VDD, 2.60% VSS
+     - 1.86% VDD, 2.60% VSS
+
+``slack`` failed only because its pending row had nothing left to hold. Neither try is better
+in every check; the first, with LVS clean, stays the recorded one, and the second is kept in the
+build for a scripted repair of its three router faults. Both tries leave faults next to the
+narrowed supply stacks only in the dense accumulator logic around x = 60 to 66 um.
 
 Changes for the next run from the floorplan
 -------------------------------------------
