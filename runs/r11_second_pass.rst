@@ -211,8 +211,9 @@ recorded figures stay the first try's:
 
 ``slack`` failed only because its pending row had nothing left to hold. Neither try is better
 in every check; the first, with LVS clean, stays the recorded one, and the second is kept in the
-build for a scripted repair of its three router faults. Both tries leave faults next to the
-narrowed supply stacks only in the dense accumulator logic around x = 60 to 66 um.
+build for a scripted repair of its three router faults. Its two faults at the supply lie beside
+narrowed stacks in the dense accumulator logic near x = 62.5 um, where the first try's router had
+left faults between signal and clock nets only.
 
 Changes for the next run from the floorplan
 -------------------------------------------
