@@ -252,3 +252,13 @@ in a scratch session runs from ``brick_ram[5]`` ``rd_out[109]`` through an INVx1
 51.6 fF with 500 ps of slew and an AO21x1 with 302 ps into ``corner_buffer[1].by_group[837]``; no
 repair ran after the hold rounds. r12 was therefore not routed, and stays at global route for the
 next run: the hold repair and the tree's global-route latency need another look first.
+
+r13 repeats r12 from its scan database with the stock tree (``FLOW_CLOCK_TREE=stock``, 2 threads).
+The tree stage ended with the registers at 305.3 to 424.9 ps at SS on the placement estimate,
+port registers within 51.8 ps, setup +1.36 ps. Its global-route stage (3,473 s) repaired setup to
+-12.37 ps on 4 endpoints, and its hold repair then put in 9,562, 166 and 282 delay cells (255
+endpoints left as limited by setup); it ended with setup -111.7 ps (TNS -17,615 ps, worst at
+``brick_ram[2]`` ``ce_in``), hold -13.6 ps, and the registers at 330.1 to 489.7 ps on the
+global-route estimate. r09, with the same hold repair, put in 6,846 delay cells and ended at
+-30.2 ps. So the global-route stage's hold repair, not only the tree, costs the setup in r12 and
+r13; neither was routed.

@@ -26,7 +26,9 @@ gets the two-cut stacks from the start, global routing routes every net again af
 the tree stage repairs in a session of its own and the ECO's second pass repairs setup before
 slew. A fresh `make` therefore builds a different database from r11's, which came from r09's flow;
 r12, the first run with these changes and the tree of `flow/clock_tree.tcl`, stopped at global
-route with setup at -159.8 ps and was not routed, so the stock tree stays the default (runs/r11). A second try of the ECO's second pass (commit 63b619c) met setup (+0.75 ps) and hold and
+route with setup at -159.8 ps, and r13, the same with the stock tree, at -111.7 ps, both after
+their hold repair had put in thousands of delay cells; neither was routed, and the stock tree stays
+the default (runs/r11). A second try of the ECO's second pass (commit 63b619c) met setup (+0.75 ps) and hold and
 left 12 pins just over the slew limit, but its router left one short to VSS, so r11's first try
 stays the recorded database (runs/r11). A weakness
 found before and not run: outside power-up, a frame that starts right after both resets can take
