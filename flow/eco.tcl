@@ -149,6 +149,7 @@ foreach net [$block getNets] {
   }
 }
 set split_count 0
+set split_drivers {}
 foreach entry $split_nets {
   lassign $entry net driver sinks worst
   set points {}
@@ -198,9 +199,29 @@ foreach entry $split_nets {
   }
   puts [format "eco: clock net %s, %d sinks, worst clock slew %.1f ps at TT; %d sinks moved to %s" \
     [$net getName] [llength $sinks] $worst [llength $moved] $name]
+  lappend split_drivers [$driver_inst getName] $name
   incr split_count
 }
 puts "eco: $split_count clock nets split"
+# the split edits the netlist outside the repair commands, and the estimator
+# of OpenROAD 26Q2 refuses the next repair while nets so edited wait for new
+# parasitics ("inconsistent parasitics state", EST-0104, in this stage's
+# first run on r15). So every net is estimated again, which clears that list,
+# the extracted parasitics are read again, and the split nets, whose
+# extracted wire no longer matches their pins, take the estimate from their
+# placement, as the nets that the repairs below edit do.
+if {$split_count > 0} {
+  estimate_parasitics -placement
+  foreach corner $::flow_corners {
+    read_spef -corner $corner $reports/eco_before.spef
+  }
+  foreach inst_name $split_drivers {
+    set net [get_nets -of_objects [get_pins "$inst_name/Y"]]
+    est::estimate_parasitic_net $net
+    puts "eco: [get_full_name $net] estimated from its placement"
+  }
+  est::set_parasitics_src placement
+}
 
 # slew and capacitance on the extracted wires, then setup, then hold at the
 # fast and the typical corner; hold keeps 6 ps at FF, since the abutted pair's
