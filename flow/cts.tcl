@@ -57,8 +57,8 @@ if {[llength $clock_buffers] > 0} {
 }
 
 # SLVT buffers: 10 to 15% faster a stage than LVT, and a few hundred cells
-# FLOW_CLOCK_TREE=own, the default, builds the tree of flow/clock_tree.tcl (runs/r06, r11, r14);
-# FLOW_CLOCK_TREE=quad the quad tree of flow/clock_tree_quad.tcl (runs/r16);
+# FLOW_CLOCK_TREE=quad, the default, builds the quad tree of flow/clock_tree_quad.tcl (runs/r16, r17);
+# FLOW_CLOCK_TREE=own the tree of flow/clock_tree.tcl (runs/r06, r11, r14, r15);
 # FLOW_CLOCK_TREE=stock the stock builder's tree
 if {$::env(FLOW_CLOCK_TREE) eq "own"} {
   source flow/clock_tree.tcl

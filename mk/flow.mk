@@ -4,13 +4,15 @@ FLOW_ROUTE_THREADS ?= 14
 FLOW_BUILD ?= build/sgs
 FLOW_PERIOD_PS ?= 943
 FLOW_PLACE_DENSITY ?= 0.60
-# the tree of flow/clock_tree.tcl (runs/r14). On r12's tree database, with M6
-# whole in the global route, registers spread 55.1 ps at SS on the
-# global-route estimate and port registers lay within 25.6 ps of the mean,
-# with setup at -14.0 ps after the stage's repair; the stock tree
-# (FLOW_CLOCK_TREE=stock, r11's database) spread 205.0 ps on r13's first
-# global route of the same placement
-FLOW_CLOCK_TREE ?= own
+# the quad tree of flow/clock_tree_quad.tcl (runs/r16, r17). On r15's scan
+# database, through the flow's tree, repair and global-route stages, clk
+# arrived at 308.0 to 345.7 ps at SS on the global-route estimate (spread
+# 37.7 ps, port registers within 18.2 ps of the mean), with setup at -1.08 ps
+# on one endpoint and hold at +2.19 ps after the stage's repair; the tree of
+# flow/clock_tree.tcl (FLOW_CLOCK_TREE=own, runs/r15) read 370.2 to 425.4 ps
+# and setup -14.04 ps at the same point, and 333.0 to 402.1 ps once routed.
+# FLOW_CLOCK_TREE=stock builds the stock builder's tree (runs/r11, r13)
+FLOW_CLOCK_TREE ?= quad
 FLOW_LOGS := $(FLOW_BUILD)/logs
 FLOW_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 FLOW_COMMON := flow/platform.tcl flow/load.tcl flow/checks.tcl

@@ -71,7 +71,7 @@ Python 3, with the ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME/platfo
 | `make bench-local` | the twelve bench runs in Verilator, outside signoff |
 | `make model` | the two Murphi models of the cache protocol (outside CI, about four minutes) |
 | `make place`, `make flow-report` | synthesis, floorplan, power grid and placement, then timing and congestion reports |
-| `make scan`, `make cts`, `make groute`, `make route`, `make eco`, `make gds` | the later stages, each from the previous checkpoint (`FLOW_CLOCK_TREE=quad` selects the quad tree of `flow/clock_tree_quad.tcl` and `FLOW_CLOCK_TREE=stock` the stock builder's tree in place of `flow/clock_tree.tcl`) |
+| `make scan`, `make cts`, `make groute`, `make route`, `make eco`, `make gds` | the later stages, each from the previous checkpoint (the clock tree is the quad tree of `flow/clock_tree_quad.tcl`; `FLOW_CLOCK_TREE=own` selects the tree of `flow/clock_tree.tcl`, as in r15, and `FLOW_CLOCK_TREE=stock` the stock builder's tree) |
 | `make scan-shift` | shifts a pattern through every scan chain of the scanned netlist (Icarus) |
 | `make views`, `make model-agreement` | the hand-off views (Liberty for SS, TT and FF, abstract LEF, netlist, SPEF, pin order) and their agreement with the netlist |
 | `make clock-check`, `make utilization` | clock insertion, skew and port registers at every register and SRAM clock pin; utilization against the 54% start |
