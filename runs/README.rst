@@ -158,3 +158,13 @@ reached.
      - not run
      - n/a
      - :doc:`r16_quad_clock_tree`
+   * - r18
+     - 414b5ad's flow, the quad tree (``FLOW_CLOCK_TREE=quad``), on r15's scan database
+     - global route, at 2 threads
+     - -1.08 at global route (1 endpoint)
+     - -1.08
+     - +2.19 at global route
+     - 0
+     - not run
+     - not read
+     - :doc:`r18_quad_global_route`
