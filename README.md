@@ -12,7 +12,7 @@ arrayed by the SoC as eight abutted instances. The specification is in [doc/](do
 The design is **not signed off**. The RTL is frozen (commit 2241d7b, "Load the fill beat registers
 in every cycle") and the outline is fixed at a 249.696 x 157.680 um die. The latest routed run
 (runs/r15) rebuilds the flow of commit 6b82c35 from synthesis: the leaf SRAMs 0.576 um apart, the
-two-cut supply stacks, the clock tree of `flow/clock_tree.tcl` (the default), M6 whole in the global
+two-cut supply stacks, the clock tree of `flow/clock_tree.tcl` (then the default), M6 whole in the global
 route and slew and setup repair after the hold rounds. Its detailed route left 7 faults after six
 iterations; the ECO was not run, and the recorded `signoff run` read the routed block before it:
 SIGNOFF FAIL with 23 checks passed: LVS failed on the router's two shorts, which were not yet on the
@@ -22,10 +22,12 @@ clock nets, a signal net and VDD; r11's fault at `leaf_ram[1]` is gone. The own 
 (69.1 ps, `make clock-check`) and the port-register target (27.8 ps at SS in sign-off) on the
 extracted layout, but not the 350 ps insertion (402.1 ps) and, at 10 pins, the 60 ps clock-pin
 slew at TT (65.2 ps). The best reading of setup, hold and slew stays r11's, after its two ECO
-passes (setup -2.22 ps on 3 endpoints, hold met, slew over at TT and FF on three nets). A quad tree
-built by the project's own script (`FLOW_CLOCK_TREE=quad`, runs/r16) put every `clk` sink between
-307.5 and 347.1 ps on a first global route of r15's placement, against 367.1 to 442.8 ps for the
-own tree; it is not yet routed in detail. A weakness found before and not run: outside power-up, a
+passes (setup -2.22 ps on 3 endpoints, hold met, slew over at TT and FF on three nets). The quad tree
+built by the project's own script (`flow/clock_tree_quad.tcl`, runs/r16) is now the flow's default:
+through the flow's tree, repair and global-route stages on r15's scan database it put every `clk`
+sink between 308.0 and 345.7 ps at SS with setup at -1.08 ps on one endpoint and hold met
+(runs/r18, commit 414b5ad's flow), against 370.2 to 425.4 ps and -14.04 ps for the own tree; it
+is not yet routed in detail. A weakness found before and not run: outside power-up, a
 frame that starts right after both resets can take the base from before the ring reset (runs/r10).
 Open items stand in `signoff/pending`. Later RTL
 changes need a reason from a report, a review or a failing test.
@@ -36,7 +38,7 @@ changes need a reason from a report, a review or a failing test.
 |---|---|---|---|
 | main clock setup | 943 ps | -2.22 ps worst slack at SS, 3 endpoints (`fill_arready` to `u_fill.state_q[13]`), TNS -4.76 ps, sign-off, after the ECO's second pass; r15 before its ECO: -34.2 ps on 281 endpoints (TNS -2,197 ps) | r11, 74d71be; r15, 6b82c35 |
 | hold | 8 ps uncertainty, every corner | met: +1.3 ps at FF, +13.8 ps at TT, +25.6 ps at SS, sign-off; r15 before its ECO: -10.9 ps at FF on 102 endpoints, -8.4 ps at SS and -5.3 ps at TT on 2 | r11, 74d71be; r15, 6b82c35 |
-| clock tree | insertion 350 ps, skew 80 ps, port registers within 40 ps of the mean | tree of `flow/clock_tree.tcl`: clk 333.0 to 402.1 ps at SS on the extracted layout, skew 69.1 ps (met), port registers within 29.7 ps of the mean (met) (`make clock-check`); sign-off: port registers within 27.8 ps at SS (met), clock-pin slew 65.2 ps at TT at 10 pins (60 allowed); insertion missed after five attempts (r11's stock tree: 294.8 to 474.0 ps). Quad tree (`FLOW_CLOCK_TREE=quad`): 307.5 to 347.1 ps, spread 39.6 ps, port registers within 20.2 ps on a first global route, not routed in detail | r15, 6b82c35; r16, 414b5ad |
+| clock tree | insertion 350 ps, skew 80 ps, port registers within 40 ps of the mean | tree of `flow/clock_tree.tcl`: clk 333.0 to 402.1 ps at SS on the extracted layout, skew 69.1 ps (met), port registers within 29.7 ps of the mean (met) (`make clock-check`); sign-off: port registers within 27.8 ps at SS (met), clock-pin slew 65.2 ps at TT at 10 pins (60 allowed); insertion missed after five attempts (r11's stock tree: 294.8 to 474.0 ps). Quad tree (the default since 00c8dec): 308.0 to 345.7 ps, spread 37.7 ps, port registers within 18.2 ps of the mean at the end of the global-route stage, not routed in detail | r15, 6b82c35; r18, 414b5ad |
 | routing | no violation | r15 before its ECO: 7 after six router iterations; in sign-off one spot at (77.6, 23.4) um, two M3 shorts (accumulator slot 10's clock net to `net8316`, slot 18's to VDD) and four spacing faults; r11's fault at `leaf_ram[1]` is gone with the leaves 0.576 um apart. r11 after its ECO: 1 fault in sign-off, LVS clean | r15, 6b82c35; r11, 74d71be |
 | DRC | clean | clean in the 80 windows checked (sign-off) | r11, 74d71be |
 | slew and capacitance | Liberty limits (320 ps slew) | r15 before its ECO: 6 pins over at SS on one net (339.9 ps), TT and FF met; r11 after its ECO: SS met, 9 pins over at TT and 59 at FF on three nets; capacitance met, sign-off | r15, 6b82c35; r11, 74d71be |
