@@ -231,7 +231,11 @@ if {$split_count > 0} {
 # where this stage's own extraction read 17, and a reroute from the same
 # guides moved slack by up to 7 ps on another block (signoff help closing)
 repair_design -slew_margin 5
-repair_timing -setup -setup_margin 10 -skip_pin_swap
+# no buffer removal: in r17 the repair took out place7082 (a BUFx2 of 12
+# loads) and hung its loads on net7083, 32 loads in all, whose estimate from
+# the placement passed; once routed again the net read 496 ps of slew at SS
+# and setup fell from -34.2 ps before the stage to -97.5 ps (TNS -55,777 ps)
+repair_timing -setup -setup_margin 10 -skip_pin_swap -skip_buffer_removal
 # a second pass at FF takes what the first one's estimate of a delay cell left
 set inserted [fix_hold 6.0 BUFx2_ASAP7_75t_L 9.0 20.0 8.0 ff]
 incr inserted [fix_hold 6.0 BUFx2_ASAP7_75t_L 9.0 20.0 8.0 ff]
