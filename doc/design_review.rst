@@ -80,7 +80,7 @@ Findings
      - At most 330 ps inside the block on every pass-through path (4 ns on the ring), enforced
        by 585 ps of outside delay in the SDC, with a register at every pass-through pin.
      - ``make pair-timing``: the seam paths pass at SS, TT and FF with the Liberty views and
-       flat with both netlists and their parasitics (runs, r07)
+       flat with both netlists and their parasitics (runs, r07; again on r15 and r17, runs, r17)
    * - R9
      - At 943 ps less uncertainty, OCV, clock-to-output, setup, an 8:1 select and 120 um of wire,
        about 600 ps remain for a subtract, a 9 x 8 multiply, an add and rounding, which need
@@ -98,7 +98,8 @@ Findings
      - The port registers of all four edges are balanced as one group within 40 ps of the mean.
      - sign-off clocks check at every corner and ``make clock-check``: met on r15's routed block
        before its ECO, port registers within 27.8 ps of the mean at SS, 21.2 at TT and 18.3 at FF
-       in sign-off and within 29.7 ps in ``make clock-check`` (runs, r15); missed before, up to
+       in sign-off and within 29.7 ps in ``make clock-check`` (runs, r15); met again after r15's
+       first ECO pass, within 28.2 ps at SS, 21.7 at TT and 18.8 at FF (runs, r17); missed before, up to
        98.5 ps at SS (r07) and 73.3 ps (r11, stock tree)
    * - R11
      - At one brick a cycle, eight-brick points cost one extra cycle a query, so a goal of 65.5

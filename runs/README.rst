@@ -168,3 +168,14 @@ reached.
      - not run
      - not read
      - :doc:`r18_quad_global_route`
+   * - r17
+     - 667a792 (the ECO's first pass on r15's routed block)
+     - whole recorded sign-off run SIGNOFF FAIL: DRC (one V4 spacing marker) and clocks (a stale
+       pending row; every clock item met), 22 passed; the second ECO pass stopped
+     - -97.5 (sign-off, 1,730 endpoints)
+     - -55,780
+     - -2.5 (6 endpoints)
+     - 0
+     - 5 after the seventh iteration; 1 DRC marker in the 80 windows; LVS: 3 shorts
+     - 66,802
+     - :doc:`r17_first_eco_pass`

@@ -10,19 +10,18 @@ arrayed by the SoC as eight abutted instances. The specification is in [doc/](do
 ![routed sgs, metal layers (r15, before its ECO)](runs/r15_layout.png)
 
 The design is **not signed off**. The RTL is frozen (commit 2241d7b, "Load the fill beat registers
-in every cycle") and the outline is fixed at a 249.696 x 157.680 um die. The latest routed run
-(runs/r15) rebuilds the flow of commit 6b82c35 from synthesis: the leaf SRAMs 0.576 um apart, the
-two-cut supply stacks, the clock tree of `flow/clock_tree.tcl` (then the default), M6 whole in the global
-route and slew and setup repair after the hold rounds. Its detailed route left 7 faults after six
-iterations; the ECO was not run, and the recorded `signoff run` read the routed block before it:
-SIGNOFF FAIL with 23 checks passed: LVS failed on the router's two shorts, which were not yet on the
-pending list when the run started and are now. Open there: setup -34.2 ps at SS on 281 endpoints and hold -10.9 ps at FF on 102,
-6 pins over the slew limit at SS on one net, and one spot of two M3 shorts between two accumulator
-clock nets, a signal net and VDD; r11's fault at `leaf_ram[1]` is gone. The own tree meets the skew
-(69.1 ps, `make clock-check`) and the port-register target (27.8 ps at SS in sign-off) on the
-extracted layout, but not the 350 ps insertion (402.1 ps) and, at 10 pins, the 60 ps clock-pin
-slew at TT (65.2 ps). The best reading of setup, hold and slew stays r11's, after its two ECO
-passes (setup -2.22 ps on 3 endpoints, hold met, slew over at TT and FF on three nets). The quad tree
+in every cycle") and the outline is fixed at a 249.696 x 157.680 um die. The latest routed run,
+r17, is the ECO's first pass on r15's routed block (r15 rebuilt the flow of commit 6b82c35 from
+synthesis with the tree of `flow/clock_tree.tcl`, then the default). Its recorded `signoff run`:
+SIGNOFF FAIL with 22 checks passed. The pass met every clock item in sign-off (clock-pin slew
+59.1 ps at TT after splitting seven leaf nets, port registers within 28.2 ps of the mean at SS),
+but its setup repair removed a buffer and merged its loads onto a 32-load net that read 496 ps of
+slew once routed, and setup fell from -34.2 ps before the pass to -97.5 ps at SS on 1,730
+endpoints; commit 587a509 keeps the ECO's buffers, and that ECO has not been run. The router left
+three M3 shorts to the supply and a V4 spacing fault, two of them beside r15's spot at (77.6, 23.4)
+um, and sign-off's DRC failed on that V4 fault. The clocks check failed only on its stale pending
+row, now removed. The best reading of setup, hold and slew stays r11's, after its two ECO passes
+(setup -2.22 ps on 3 endpoints, hold met, slew over at TT and FF on three nets). The quad tree
 built by the project's own script (`flow/clock_tree_quad.tcl`, runs/r16) is now the flow's default:
 through the flow's tree, repair and global-route stages on r15's scan database it put every `clk`
 sink between 308.0 and 345.7 ps at SS with setup at -1.08 ps on one endpoint and hold met
@@ -36,12 +35,12 @@ changes need a reason from a report, a review or a failing test.
 
 | target (SS, 0.63 V, 100 C) | specification | result | run, commit |
 |---|---|---|---|
-| main clock setup | 943 ps | -2.22 ps worst slack at SS, 3 endpoints (`fill_arready` to `u_fill.state_q[13]`), TNS -4.76 ps, sign-off, after the ECO's second pass; r15 before its ECO: -34.2 ps on 281 endpoints (TNS -2,197 ps) | r11, 74d71be; r15, 6b82c35 |
-| hold | 8 ps uncertainty, every corner | met: +1.3 ps at FF, +13.8 ps at TT, +25.6 ps at SS, sign-off; r15 before its ECO: -10.9 ps at FF on 102 endpoints, -8.4 ps at SS and -5.3 ps at TT on 2 | r11, 74d71be; r15, 6b82c35 |
-| clock tree | insertion 350 ps, skew 80 ps, port registers within 40 ps of the mean | tree of `flow/clock_tree.tcl`: clk 333.0 to 402.1 ps at SS on the extracted layout, skew 69.1 ps (met), port registers within 29.7 ps of the mean (met) (`make clock-check`); sign-off: port registers within 27.8 ps at SS (met), clock-pin slew 65.2 ps at TT at 10 pins (60 allowed); insertion missed after five attempts (r11's stock tree: 294.8 to 474.0 ps). Quad tree (the default since 00c8dec): 308.0 to 345.7 ps, spread 37.7 ps, port registers within 18.2 ps of the mean at the end of the global-route stage, not routed in detail | r15, 6b82c35; r18, 414b5ad |
-| routing | no violation | r15 before its ECO: 7 after six router iterations; in sign-off one spot at (77.6, 23.4) um, two M3 shorts (accumulator slot 10's clock net to `net8316`, slot 18's to VDD) and four spacing faults; r11's fault at `leaf_ram[1]` is gone with the leaves 0.576 um apart. r11 after its ECO: 1 fault in sign-off, LVS clean | r15, 6b82c35; r11, 74d71be |
-| DRC | clean | clean in the 80 windows checked (sign-off) | r11, 74d71be |
-| slew and capacitance | Liberty limits (320 ps slew) | r15 before its ECO: 6 pins over at SS on one net (339.9 ps), TT and FF met; r11 after its ECO: SS met, 9 pins over at TT and 59 at FF on three nets; capacitance met, sign-off | r15, 6b82c35; r11, 74d71be |
+| main clock setup | 943 ps | -2.22 ps worst slack at SS, 3 endpoints (`fill_arready` to `u_fill.state_q[13]`), TNS -4.76 ps, sign-off, after the ECO's second pass; r15 before its ECO: -34.2 ps on 281 endpoints (TNS -2,197 ps); r17 after the first ECO pass: -97.5 ps on 1,730 (one merged net, see above) | r11, 74d71be; r15, 6b82c35; r17, 667a792 |
+| hold | 8 ps uncertainty, every corner | met: +1.3 ps at FF, +13.8 ps at TT, +25.6 ps at SS, sign-off; r15 before its ECO: -10.9 ps at FF on 102 endpoints, -8.4 ps at SS and -5.3 ps at TT on 2; r17: -2.5 ps at FF on 6, -3.6 ps at SS on 1, TT met | r11, 74d71be; r15, 6b82c35; r17, 667a792 |
+| clock tree | insertion 350 ps, skew 80 ps, port registers within 40 ps of the mean | tree of `flow/clock_tree.tcl`: clk 333.0 to 402.1 ps at SS on the extracted layout, skew 69.1 ps (met), port registers within 29.7 ps of the mean (met) (`make clock-check`); sign-off: port registers within 27.8 ps at SS (met), clock-pin slew 65.2 ps at TT at 10 pins (60 allowed); r17 after the ECO's first pass: every sign-off clock item met, clock-pin slew 59.1 ps at TT, port registers within 28.2 ps at SS; insertion missed after five attempts (r11's stock tree: 294.8 to 474.0 ps). Quad tree (the default since 00c8dec): 308.0 to 345.7 ps, spread 37.7 ps, port registers within 18.2 ps of the mean at the end of the global-route stage, not routed in detail | r15, 6b82c35; r18, 414b5ad |
+| routing | no violation | r17 after the ECO's first pass: 5 after seven router iterations, in sign-off three M3 shorts to VDD and VSS at (78.09, 23.49), (78.09, 19.71) and (62.47, 14.04) um and one V4 spacing on slot 10's clock net at (78.71, 23.24), LVS 3 shorts; r15 before its ECO: 7 after six router iterations; in sign-off one spot at (77.6, 23.4) um, two M3 shorts (accumulator slot 10's clock net to `net8316`, slot 18's to VDD) and four spacing faults; r11's fault at `leaf_ram[1]` is gone with the leaves 0.576 um apart. r11 after its ECO: 1 fault in sign-off, LVS clean | r17, 667a792; r15, 6b82c35; r11, 74d71be |
+| DRC | clean | r17: one V4 spacing marker at (78.71, 23.24) um, the router's fault, in the 80 windows checked (sign-off); r11 clean in its 80 | r17, 667a792; r11, 74d71be |
+| slew and capacitance | Liberty limits (320 ps slew) | r17: 17 pins over at SS and 16 at TT and FF on one merged net (496.0 ps); r15 before its ECO: 6 pins over at SS on one net (339.9 ps), TT and FF met; r11 after its ECO: SS met, 9 pins over at TT and 59 at FF on three nets; capacitance met, sign-off | r15, 6b82c35; r11, 74d71be |
 | scan | eight chains, every flop | 7 x 1,446 on `clk`, 335 on `ring_clk`, ordered along the tree; `make scan-shift` passes on the final database | r15, 6b82c35 |
 | port budgets and pass-through (R8) | 330 ps inside west and east, 4 ns ring | abutted pair at every corner: index bus setup +335.9 ps and hold +152.7 ps at SS flat, ring +9,630.1 ps and +109.9 ps; the flat run at SS fails on the block's own setup (-4.9 ps) | r11, 74d71be |
 | outline | 54% start, 1.6:1 | 53.6% from the frozen synthesis, 249.696 x 157.680 um die; 58.5% final before the ECO (`make utilization`) | r15, 6b82c35; r07, 4c0b4c7 |
@@ -56,7 +55,7 @@ changes need a reason from a report, a review or a failing test.
 | hit window | corners within 9 cycles of acceptance | RTL assertion holds in all twelve bench runs | bench, 41da245 |
 | throughput goal | `query_cycles * lanes / 4` at most 64 | 128.00 x 2 / 4 = 64.0, sign-off goals check | r07, 1248c6e |
 | size | about 50,000 placed cells | 59,018 cells synthesized, 72,519 placed after the ECO's second pass at `LANES` = 2 | r11, 74d71be |
-| timing models | within 3% of the period at every port | every arc within 28.29 ps except `pt_tready` hold (173.3 ps at SS) and `fill_rdata[155]` setup at SS (-31.6 ps) | r11, 74d71be |
+| timing models | within 3% of the period at every port | every arc within 28.29 ps except `pt_tready` hold (209.9 ps at SS, 142.4 at TT, 105.0 at FF) | r17, 667a792; r11, 74d71be |
 | two abutted instances | DRC clean | 0 markers at the seam in a 10 um window (`make pair-drc` on the routed GDS) | r11, 74d71be |
 
 ## Use
