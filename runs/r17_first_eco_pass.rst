@@ -185,3 +185,8 @@ Own checks after the first pass
        flat; hold +170.3 and +125.2 ps; ring setup +9,657.2 and +9,642.0 ps); the flat runs fail
        on the block's own paths: setup -97.5 ps and hold -5.3 ps at SS, hold -2.5 ps at FF; TT
        passes
+   * - ``make pair-drc``
+     - pass: 0 markers at the seam in a 10 um window
+   * - ``make clock-check`` (sign-off's SS parasitics)
+     - fail: clk 334.4 to 401.3 ps (insertion over 350), spread 66.9 ps and port registers
+       within 29.0 ps of the mean (both met); ring_clk 164.4 to 191.3 ps
