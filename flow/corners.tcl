@@ -19,6 +19,10 @@ if {[info exists ::flow_slvt_logic] && $::flow_slvt_logic} {
     }
   }
 }
+# a stage that may swap cells to RVT for hold sets ::flow_rvt_logic first
+if {[info exists ::flow_rvt_logic] && $::flow_rvt_logic} {
+  lappend slow_libs {*}$rvt_logic_libs
+}
 foreach lib $slow_libs {
   foreach corner $::flow_corners {
     read_liberty -corner $corner [string map [list _SS_ [dict get {ss _SS_ tt _TT_ ff _FF_} $corner]] $lib]

@@ -8,7 +8,8 @@ source flow/platform.tcl
 set build $::env(FLOW_BUILD)
 file mkdir $build/reports
 
-read_db $build/7_route.odb
+# the routed database that the ECO starts from
+read_db $build/$::env(FLOW_ECO_FROM).odb
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build/reports/eco_before.spef

@@ -3,7 +3,7 @@ source flow/checks.tcl
 set_thread_count $::env(FLOW_THREADS)
 set build $::env(FLOW_BUILD)
 
-read_db $build/7_2_eco.odb
+read_db $build/$::env(FLOW_ECO_DB).odb
 
 # fill every free site with plain fillers, since decaps placed after
 # routing can break spacing to the wires

@@ -34,6 +34,10 @@ set clock_root_buffer BUFx24_ASAP7_75t_SL
 set slvt_logic_libs [lmap lib [lsearch -all -inline -not $stdcell_libs *INVBUF*] {string map {_LVT_ _SLVT_} $lib}]
 set slvt_cells *_ASAP7_75t_SL
 
+# the RVT twins of the logic cells, which the routed ECO of flow/eco_swap.tcl
+# swaps in on hold paths; the RVT flops come with the clock gate's library
+set rvt_logic_libs [lmap lib $stdcell_libs {string map {_LVT_ _RVT_} $lib}]
+
 # weak drives and scan cells stay out of mapping and repair
 # DFFHQx4 has no scan twin, so flops must map to DFFHQNx* for the scan swap
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_L *_ASAP7_75t_R}

@@ -13,12 +13,21 @@ FLOW_PLACE_DENSITY ?= 0.60
 # and setup -14.04 ps at the same point, and 333.0 to 402.1 ps once routed.
 # FLOW_CLOCK_TREE=stock builds the stock builder's tree (runs/r11, r13)
 FLOW_CLOCK_TREE ?= quad
+# the ECO on the routed block. FLOW_ECO=swap keeps every wire and only swaps
+# cells between their LVT, SLVT and RVT twins (flow/eco_swap.tcl);
+# FLOW_ECO=reroute runs the two passes of flow/eco.tcl and flow/eco_hold.tcl,
+# which add cells and route the whole block again (about five hours a pass
+# at 12 threads on r15 in runs/r17); FLOW_ECO=reroute-swap runs the first
+# of those passes and then the swaps
+FLOW_ECO ?= swap
+FLOW_ECO_DB := $(if $(filter reroute,$(FLOW_ECO)),7_2_eco,7_swap)
+FLOW_SWAP_FROM := $(if $(filter reroute-swap,$(FLOW_ECO)),7_1_eco,7_route)
 FLOW_LOGS := $(FLOW_BUILD)/logs
 FLOW_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 FLOW_COMMON := flow/platform.tcl flow/load.tcl flow/checks.tcl
 FLOW_SDC := constraints/sgs_func.sdc constraints/sgs_ports.tcl
 
-export FLOW_THREADS FLOW_ROUTE_THREADS FLOW_CLOCK_TREE FLOW_BUILD FLOW_PERIOD_PS FLOW_PLACE_DENSITY
+export FLOW_THREADS FLOW_ROUTE_THREADS FLOW_CLOCK_TREE FLOW_ECO_DB FLOW_BUILD FLOW_PERIOD_PS FLOW_PLACE_DENSITY
 
 # a stage fails when its SDC names an object that does not exist
 FLOW_UNMATCHED := STA-0(349|351|354|361|363|366|471)
@@ -45,7 +54,7 @@ scan: $(FLOW_BUILD)/4_scan.odb
 cts: $(FLOW_BUILD)/5_cts.odb
 groute: $(FLOW_BUILD)/6_groute.odb
 route: $(FLOW_BUILD)/7_route.odb
-eco: $(FLOW_BUILD)/7_2_eco.odb
+eco: $(FLOW_BUILD)/$(FLOW_ECO_DB).odb
 gds: $(FLOW_BUILD)/final.gds
 
 $(FLOW_BUILD)/synth.v: flow/synth.tcl flow/platform.tcl design.json $(FLOW_RTL)
@@ -79,10 +88,18 @@ $(FLOW_BUILD)/6_groute.odb: $(FLOW_BUILD)/5_cts.odb flow/groute.tcl flow/hold_fi
 $(FLOW_BUILD)/7_route.odb: $(FLOW_BUILD)/6_groute.odb flow/droute.tcl flow/platform.tcl
 	$(call flow_openroad,droute)
 
+# the ECO that keeps the routing: extraction in a session of its own, then
+# the swaps
+$(FLOW_BUILD)/7_swap.odb: export FLOW_ECO_FROM := $(FLOW_SWAP_FROM)
+$(FLOW_BUILD)/7_swap.odb: $(FLOW_BUILD)/$(FLOW_SWAP_FROM).odb flow/eco_extract.tcl flow/eco_swap.tcl flow/corners.tcl flow/platform.tcl flow/checks.tcl $(FLOW_SDC)
+	$(call flow_openroad,eco_extract)
+	$(call flow_openroad,eco_swap)
+
 # the ECO's first pass: extraction in a session of its own, then slew, setup
 # and hold repair and a detailed route of the whole block from its guides;
 # where the router stops on a pin without an access point (DRT-1231), that
 # pin's net is routed again from the legalized ECO database
+$(FLOW_BUILD)/7_1_eco.odb: export FLOW_ECO_FROM := 7_route
 $(FLOW_BUILD)/7_1_eco.odb: $(FLOW_BUILD)/7_route.odb flow/eco_extract.tcl flow/eco.tcl flow/eco_reroute.tcl flow/hold_fix.tcl flow/corners.tcl flow/platform.tcl flow/checks.tcl $(FLOW_SDC)
 	$(call flow_openroad,eco_extract)
 	@rm -f $@
@@ -123,7 +140,7 @@ eco-reroute:
 	  cat $$log.time; exit 0; \
 	done; echo "flow: the ECO's router stopped on pins without access points in every round"; exit 1
 
-$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/7_2_eco.odb flow/final.tcl flow/platform.tcl flow/checks.tcl
+$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/$(FLOW_ECO_DB).odb flow/final.tcl flow/platform.tcl flow/checks.tcl
 	$(call flow_openroad,final)
 
 # the layer map's LEF paths count from the DEF's folder, so the run-time copy

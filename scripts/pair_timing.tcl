@@ -17,7 +17,7 @@ proc require {path} {
 # kit libraries at this corner
 # the SRAMs have a typical view only, which every corner reads
 set corner_tag [dict get {ss _SS_ tt _TT_ ff _FF_} $corner]
-foreach lib [concat $stdcell_libs $slvt_logic_libs [list $sequential_lib $clock_gate_lib $clock_buffer_lib]] {
+foreach lib [concat $stdcell_libs $slvt_logic_libs $rvt_logic_libs [list $sequential_lib $clock_gate_lib $clock_buffer_lib]] {
   read_liberty [require [string map [list _SS_ $corner_tag] $lib]]
 }
 foreach lib $macro_libs {

@@ -1,0 +1,220 @@
+# ECO on the routed block that keeps every wire: setup, slew and hold repair
+# by swapping cells between their LVT, SLVT and RVT twins, which share one
+# layout apart from the implant
+set ::flow_corners {ss tt ff}
+set ::flow_slvt_logic 1
+set ::flow_rvt_logic 1
+source flow/corners.tcl
+source flow/checks.tcl
+set build $::env(FLOW_BUILD)
+set reports $build/reports
+file mkdir $reports
+
+read_db $build/$::env(FLOW_ECO_FROM).odb
+set_dont_use $dont_use_cells
+set ::clock_tree_built 1
+read_sdc constraints/sgs_func.sdc
+source $platform_dir/setRC.tcl
+
+# parasitics of the routed block, from flow/eco_extract.tcl; the kit has one
+# set of extraction rules, so every corner reads the same file. The
+# estimator is set up first, as the resizer needs it
+proc read_extracted {} {
+  foreach corner $::flow_corners {
+    read_spef -corner $corner $::reports/eco_before.spef
+  }
+}
+estimate_parasitics -placement
+read_extracted
+est::set_parasitics_src placement
+proc swap_report {} {
+  report_worst_slack -max
+  report_tns -max
+  foreach corner $::flow_corners {
+    set worst {}
+    foreach path [find_timing_paths -path_delay min -corner $corner -group_path_count 1] {
+      lappend worst [get_property $path slack]
+    }
+    puts "eco_swap: worst hold slack at $corner [tcl::mathfunc::min {*}$worst]"
+  }
+  report_tns -min
+  report_check_types -max_slew -max_capacitance -violators
+}
+swap_report
+
+# each cell's place and master before the swaps
+set block [ord::get_db_block]
+proc connections {inst} {
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    lappend pins [[$iterm getMTerm] getName] [expr {$net eq "NULL" ? "" : [$net getName]}]
+  }
+  return [lsort -stride 2 -index 0 $pins]
+}
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName] [connections $inst]]
+}
+
+# the resizer marks the nets of every swapped cell for the global router,
+# which must be set up first
+set_routing_layers -signal M2-M7 -clock M4-M7
+global_route -start_incremental
+
+# a cell's twin in another flavour, or an empty string
+proc twin {inst_name flavour} {
+  set master [get_property [get_cells $inst_name] ref_name]
+  if {![regexp {^(.*)_ASAP7_75t_(L|SL|R)$} $master -> base]} {
+    return ""
+  }
+  set cells [get_lib_cells -quiet */${base}_ASAP7_75t_$flavour]
+  if {[llength $cells] == 0} {
+    return ""
+  }
+  return [lindex $cells 0]
+}
+proc flavour {inst_name} {
+  set name ""
+  regexp {_ASAP7_75t_(L|SL|R)$} [get_property [get_cells $inst_name] ref_name] -> name
+  return $name
+}
+
+# setup: the resizer's swap to the faster twin alone, with every other move
+# off; with the sequence alone, the repair's last pass still sized one cell
+# up and swapped the pins of two, which the routed wires can't follow.
+# 5 ps of margin, since the wires stay as extracted
+repair_timing -setup -setup_margin 5 -sequence vt_swap -skip_pin_swap -skip_gate_cloning \
+  -skip_size_down -skip_buffering -skip_buffer_removal -skip_last_gasp
+
+# the resizer estimates each net of a cell that it swaps from the placement,
+# and in this stage's first run on r19 the session read setup at -1,008.7 ps
+# after the hold swaps below, where a session of its own on the written
+# database read +6.1 ps; the wires are unchanged, so the extracted
+# parasitics are read again. The swaps below go through replace_cell, which
+# leaves them as read, and must follow the repair, since a net so edited
+# makes the resizer stop (EST-0104)
+read_extracted
+
+# slew: the driver of each net with a pin over the limit takes its SLVT twin
+set swapped_slew 0
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set text [sta::redirect_string_end]
+set drivers {}
+foreach line [split $text "\n"] {
+  if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} continue
+  foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins $name]]] {
+    if {[get_property $pin direction] eq "output"} {
+      dict set drivers [get_full_name [get_cells -of_objects $pin]] 1
+    }
+  }
+}
+foreach inst_name [dict keys $drivers] {
+  if {[flavour $inst_name] ne "L"} continue
+  set cell [twin $inst_name SL]
+  if {$cell eq ""} continue
+  replace_cell [get_cells $inst_name] $cell
+  incr swapped_slew
+}
+puts "eco_swap: $swapped_slew drivers of nets over the slew limit swapped to SLVT"
+
+# hold: along each path under the margin, from the endpoint back to its
+# start, the first cell whose output keeps the setup reserve takes its slower
+# twin (SLVT to LVT, LVT to RVT); one cell a path in each round, so that the
+# next round sees the new delays
+proc slow_hold {corner margin setup_reserve} {
+  set swapped 0
+  for {set round 1} {$round <= 12} {incr round} {
+    set paths {}
+    foreach path [find_timing_paths -path_delay min -corner $corner -group_path_count 100000 -endpoint_path_count 1 -slack_max $margin] {
+      set outputs {}
+      # the first point is the launching register's output or the port
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} continue
+        lappend outputs [get_full_name $pin]
+      }
+      lappend paths [list [get_full_name [get_property $path endpoint]] $outputs]
+    }
+    if {[llength $paths] == 0} break
+    set taken {}
+    set limited 0
+    foreach entry $paths {
+      lassign $entry endpoint outputs
+      set done 0
+      foreach pin [lreverse $outputs] {
+        set inst_name [get_full_name [get_cells -of_objects [get_pins $pin]]]
+        if {[dict exists $taken $inst_name]} {
+          set done 1
+          break
+        }
+        set slower [dict get {SL L L R R {} {} {}} [flavour $inst_name]]
+        if {$slower eq ""} continue
+        set cell [twin $inst_name $slower]
+        if {$cell eq ""} continue
+        if {$slower eq "R" && [regexp {^(XOR|XNOR|HA)} [get_property [get_cells $inst_name] ref_name]]} continue
+        if {[get_property [get_pins $pin] slack_max] < $setup_reserve} continue
+        replace_cell [get_cells $inst_name] $cell
+        dict set taken $inst_name 1
+        incr swapped
+        set done 1
+        break
+      }
+      if {!$done} {
+        incr limited
+        if {$round == 1} {
+          set setup {}
+          foreach pin $outputs {
+            lappend setup [format "%s %.1f" $pin [get_property [get_pins $pin] slack_max]]
+          }
+          puts "eco_swap: hold at $corner, no cell to slow on the path to $endpoint ([join $setup {, }])"
+        }
+      }
+    }
+    puts "eco_swap: hold at $corner, round $round, [llength $paths] endpoints under $margin ps, [dict size $taken] cells slowed, $limited endpoints without a cell"
+    if {[dict size $taken] == 0} break
+  }
+  return $swapped
+}
+# the kit's FF view of the RVT XOR, XNOR and half-adder cells lacks timing
+# groups that its SS view has (STA-1111), so they are never swapped in
+# the setup reserve of 20 ps covers one swap to RVT of a cell on the setup
+# path, which adds a few ps at SS
+set swapped_hold [slow_hold ff 2.0 20.0]
+incr swapped_hold [slow_hold tt 2.0 20.0]
+incr swapped_hold [slow_hold ss 2.0 20.0]
+puts "eco_swap: $swapped_hold cells slowed for hold"
+
+# nothing moved, every swap kept its layout, and every pin its net
+set moved 0
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} {
+    error "eco_swap: $name is a new cell"
+  }
+  lassign [dict get $before $name] location master pins
+  if {$location ne [$inst getLocation]} {
+    incr moved
+  }
+  if {$pins ne [connections $inst]} {
+    error "eco_swap: the pins of $name changed nets"
+  }
+  if {$master ne [[$inst getMaster] getName]} {
+    regsub {_ASAP7_75t_(L|SL|R)$} $master {} old
+    regsub {_ASAP7_75t_(L|SL|R)$} [[$inst getMaster] getName] {} new
+    if {$old ne $new} {
+      error "eco_swap: $name changed from $master to [[$inst getMaster] getName]"
+    }
+    incr changed
+  }
+}
+if {$moved > 0} {
+  error "eco_swap: $moved cells moved"
+}
+puts "eco_swap: $changed cells swapped to another flavour, none moved"
+read_extracted
+swap_report
+check_supply_pins eco_swap
+write_db $build/7_swap.odb
