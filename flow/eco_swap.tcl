@@ -11,22 +11,14 @@ set reports $build/reports
 file mkdir $reports
 
 read_db $build/$::env(FLOW_ECO_FROM).odb
-set_dont_use $dont_use_cells
 set ::clock_tree_built 1
 read_sdc constraints/sgs_func.sdc
-source $platform_dir/setRC.tcl
 
 # parasitics of the routed block, from flow/eco_extract.tcl; the kit has one
-# set of extraction rules, so every corner reads the same file. The
-# estimator is set up first, as the resizer needs it
-proc read_extracted {} {
-  foreach corner $::flow_corners {
-    read_spef -corner $corner $::reports/eco_before.spef
-  }
+# set of extraction rules, so every corner reads the same file
+foreach corner $::flow_corners {
+  read_spef -corner $corner $reports/eco_before.spef
 }
-estimate_parasitics -placement
-read_extracted
-est::set_parasitics_src placement
 proc swap_report {} {
   report_worst_slack -max
   report_tns -max
@@ -56,9 +48,15 @@ set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName] [connections $inst]]
 }
+set wired {}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    dict set wired [$net getName] 1
+  }
+}
 
-# the resizer marks the nets of every swapped cell for the global router,
-# which must be set up first
+# a swap marks the nets of the cell for the global router, which must be set
+# up first
 set_routing_layers -signal M2-M7 -clock M4-M7
 global_route -start_incremental
 
@@ -80,21 +78,67 @@ proc flavour {inst_name} {
   return $name
 }
 
-# setup: the resizer's swap to the faster twin alone, with every other move
-# off; with the sequence alone, the repair's last pass still sized one cell
-# up and swapped the pins of two, which the routed wires can't follow.
-# 5 ps of margin, since the wires stay as extracted
-repair_timing -setup -setup_margin 5 -sequence vt_swap -skip_pin_swap -skip_gate_cloning \
-  -skip_size_down -skip_buffering -skip_buffer_removal -skip_last_gasp
-
-# the resizer estimates each net of a cell that it swaps from the placement,
-# and in this stage's first run on r19 the session read setup at -1,008.7 ps
-# after the hold swaps below, where a session of its own on the written
-# database read +6.1 ps; the wires are unchanged, so the extracted
-# parasitics are read again. The swaps below go through replace_cell, which
-# leaves them as read, and must follow the repair, since a net so edited
-# makes the resizer stop (EST-0104)
-read_extracted
+# setup: along each path over the margin, the cell with the longest stage
+# delay that is still LVT and keeps the hold reserve at its output takes its
+# SLVT twin; one cell a path in each round. The resizer's own swap
+# (repair_timing -sequence vt_swap) is not used: in this stage's first run on
+# r19 it destroyed the wires of every net of the 11 cells that it swapped,
+# and sign-off found those 23 nets open
+proc speed_setup {margin hold_reserve} {
+  set swapped 0
+  for {set round 1} {$round <= 30} {incr round} {
+    set paths {}
+    foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max $margin] {
+      set stages {}
+      set previous ""
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        set arrival [get_property $point arrival]
+        if {$previous ne "" && ![get_property $pin is_port] && [get_property $pin direction] eq "output"} {
+          lappend stages [list [get_full_name $pin] [expr {$arrival - $previous}]]
+        }
+        set previous $arrival
+      }
+      lappend paths [list [get_full_name [get_property $path endpoint]] [lsort -real -decreasing -index 1 $stages]]
+    }
+    if {[llength $paths] == 0} break
+    set taken {}
+    set limited 0
+    foreach entry $paths {
+      lassign $entry endpoint stages
+      set done 0
+      foreach stage $stages {
+        set pin [lindex $stage 0]
+        set inst_name [get_full_name [get_cells -of_objects [get_pins $pin]]]
+        if {[dict exists $taken $inst_name]} {
+          set done 1
+          break
+        }
+        if {[flavour $inst_name] ne "L"} continue
+        set cell [twin $inst_name SL]
+        if {$cell eq ""} continue
+        if {[get_property [get_pins $pin] slack_min] < $hold_reserve} continue
+        replace_cell [get_cells $inst_name] $cell
+        dict set taken $inst_name 1
+        incr swapped
+        set done 1
+        break
+      }
+      if {!$done} {
+        incr limited
+        if {$round == 1} {
+          puts "eco_swap: setup, no cell to speed up on the path to $endpoint"
+        }
+      }
+    }
+    puts "eco_swap: setup, round $round, [llength $paths] endpoints under $margin ps, [dict size $taken] cells swapped to SLVT, $limited endpoints without a cell"
+    if {[dict size $taken] == 0} break
+  }
+  return $swapped
+}
+# 5 ps of margin, since the wires stay as extracted; the hold reserve of
+# 10 ps covers the delay that one swap to SLVT takes off a short path
+puts "eco_swap: [speed_setup 5.0 10.0] cells swapped to SLVT for setup"
 
 # slew: the driver of each net with a pin over the limit takes its SLVT twin
 set swapped_slew 0
@@ -213,8 +257,16 @@ foreach inst [$block getInsts] {
 if {$moved > 0} {
   error "eco_swap: $moved cells moved"
 }
-puts "eco_swap: $changed cells swapped to another flavour, none moved"
-read_extracted
+set unwired {}
+foreach net [$block getNets] {
+  if {[dict exists $wired [$net getName]] && [$net getWire] eq "NULL"} {
+    lappend unwired [$net getName]
+  }
+}
+if {[llength $unwired] > 0} {
+  error "eco_swap: [llength $unwired] nets lost their wires, for example [lrange $unwired 0 4]"
+}
+puts "eco_swap: $changed cells swapped to another flavour, none moved, no wire lost"
 swap_report
 check_supply_pins eco_swap
 write_db $build/7_swap.odb
