@@ -267,6 +267,8 @@ if {[llength $unwired] > 0} {
   error "eco_swap: [llength $unwired] nets lost their wires, for example [lrange $unwired 0 4]"
 }
 puts "eco_swap: $changed cells swapped to another flavour, none moved, no wire lost"
-swap_report
+# no report here: after the swaps of cells to RVT this session read setup at
+# -1,008.7 ps on r19, where a session of its own on the written database read
+# +6.1 ps; flow/eco_report.tcl reports the block in such a session
 check_supply_pins eco_swap
 write_db $build/7_swap.odb

@@ -91,9 +91,11 @@ $(FLOW_BUILD)/7_route.odb: $(FLOW_BUILD)/6_groute.odb flow/droute.tcl flow/platf
 # the ECO that keeps the routing: extraction in a session of its own, then
 # the swaps
 $(FLOW_BUILD)/7_swap.odb: export FLOW_ECO_FROM := $(FLOW_SWAP_FROM)
-$(FLOW_BUILD)/7_swap.odb: $(FLOW_BUILD)/$(FLOW_SWAP_FROM).odb flow/eco_extract.tcl flow/eco_swap.tcl flow/corners.tcl flow/platform.tcl flow/checks.tcl $(FLOW_SDC)
+$(FLOW_BUILD)/7_swap.odb: $(FLOW_BUILD)/$(FLOW_SWAP_FROM).odb flow/eco_extract.tcl flow/eco_swap.tcl flow/eco_report.tcl flow/corners.tcl flow/platform.tcl flow/checks.tcl $(FLOW_SDC)
 	$(call flow_openroad,eco_extract)
 	$(call flow_openroad,eco_swap)
+	$(call flow_openroad,eco_report)
+	@grep -E '^(worst slack|tns|eco_report)' $(FLOW_LOGS)/eco_report.log
 
 # the ECO's first pass: extraction in a session of its own, then slew, setup
 # and hold repair and a detailed route of the whole block from its guides;
