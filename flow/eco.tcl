@@ -123,6 +123,7 @@ foreach net [$block getNets] {
   set driver NULL
   set sinks {}
   set leaf 1
+  set buffers 0
   foreach iterm [$net getITerms] {
     set master [[$iterm getInst] getMaster]
     if {[$iterm isOutputSignal]} {
@@ -130,15 +131,19 @@ foreach net [$block getNets] {
     } elseif {[[$iterm getMTerm] getName] eq "CLK" && ![$master isBlock] &&
               ![string match ICG* [$master getName]]} {
       lappend sinks $iterm
-    } elseif {![clock_dummy_load [$iterm getInst]]} {
+    } elseif {[$master isBlock] || [string match ICG* [$master getName]]} {
       set leaf 0
+    } elseif {![clock_dummy_load [$iterm getInst]]} {
+      incr buffers
     }
   }
-  # leaf nets only, whose sinks are all register clock pins: in a first
-  # trial of this stage, which also split nets above the leaves and the
-  # SRAMs' clock nets, the arrivals of whole subtrees moved, setup repair
-  # started from -78.9 ps and hold repair put in 3,468 delay cells
-  if {!$leaf || $driver eq "NULL" || [llength $sinks] < 4} continue
+  # leaf nets only, whose sinks are register clock pins: in a first trial of
+  # this stage, which also split nets above the leaves and the SRAMs' clock
+  # nets, the arrivals of whole subtrees moved, setup repair started from
+  # -78.9 ps and hold repair put in 3,468 delay cells. A leaf of the quad
+  # tree may also feed one trim buffer, which stays on the driver: in r19
+  # such a leaf of slot 11 was left whole and read 76.6 ps at TT in sign-off
+  if {!$leaf || $buffers > 1 || $driver eq "NULL" || [llength $sinks] < 4} continue
   if {![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
   set worst 0.0
   foreach iterm $sinks {
