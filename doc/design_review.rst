@@ -99,8 +99,10 @@ Findings
      - sign-off clocks check at every corner and ``make clock-check``: met on r15's routed block
        before its ECO, port registers within 27.8 ps of the mean at SS, 21.2 at TT and 18.3 at FF
        in sign-off and within 29.7 ps in ``make clock-check`` (runs, r15); met again after r15's
-       first ECO pass, within 28.2 ps at SS, 21.7 at TT and 18.8 at FF (runs, r17); missed before, up to
-       98.5 ps at SS (r07) and 73.3 ps (r11, stock tree)
+       first ECO pass, within 28.2 ps at SS, 21.7 at TT and 18.8 at FF (runs, r17); met with the
+       quad tree after the ECO, within 34.2 ps at SS, 25.6 at TT and 32.0 at FF in sign-off and
+       35.4 ps in ``make clock-check`` (runs, r20); missed before, up to 98.5 ps at SS (r07) and
+       73.3 ps (r11, stock tree)
    * - R11
      - At one brick a cycle, eight-brick points cost one extra cycle a query, so a goal of 65.5
        cycles matched neither the derived 65.0 nor the required 64 and would hide a bubble on one

@@ -17,9 +17,11 @@ FLOW_CLOCK_TREE ?= quad
 # cells between their LVT, SLVT and RVT twins (flow/eco_swap.tcl);
 # FLOW_ECO=reroute runs the two passes of flow/eco.tcl and flow/eco_hold.tcl,
 # which add cells and route the whole block again (about five hours a pass
-# at 12 threads on r15 in runs/r17); FLOW_ECO=reroute-swap runs the first
-# of those passes and then the swaps
-FLOW_ECO ?= swap
+# at 12 threads on r15 in runs/r17, 68 minutes at 8 threads on the quad
+# tree in runs/r20); FLOW_ECO=reroute-swap, the default, runs the first of
+# those passes and then the swaps. On r19's route the swaps alone left the
+# router's three shorts and one slow net, which only the routed pass repairs
+FLOW_ECO ?= reroute-swap
 FLOW_ECO_DB := $(if $(filter reroute,$(FLOW_ECO)),7_2_eco,7_swap)
 FLOW_SWAP_FROM := $(if $(filter reroute-swap,$(FLOW_ECO)),7_1_eco,7_route)
 FLOW_LOGS := $(FLOW_BUILD)/logs

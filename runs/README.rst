@@ -158,6 +158,28 @@ reached.
      - not run
      - n/a
      - :doc:`r16_quad_clock_tree`
+   * - r20
+     - r19's route; the ECO's first pass (587a509) and the swaps (2bc3f84), ``FLOW_ECO=reroute-swap``
+     - whole recorded sign-off run SIGNOFF OPEN, 26 passed; open: IR drop (VSS 6.39%) and clocks
+       (clock-pin slew 78.6 ps at TT on one leaf)
+     - +6.0 (sign-off)
+     - 0
+     - +2.3
+     - 0
+     - 0 after the sixth iteration; no DRC marker in the 80 windows; LVS clean
+     - 64,497
+     - :doc:`r20_reroute_and_swaps`
+   * - r19
+     - 20da615's route of r18's database; the swaps of 2bc3f84
+     - whole sign-off run SIGNOFF FAIL, 21 passed; failed: IR drop, clocks and two stale pending
+       rows (slack, DRC); open: routing, LVS (2 shorts), electrical
+     - +6.08 (stage's own extraction), met in sign-off
+     - 0
+     - -5.82 at FF on the stage's extraction, met in sign-off
+     - 0
+     - 3 after the seventh iteration (M3 shorts to the supply); no DRC marker in the 80 windows
+     - 64,321
+     - :doc:`r19_quad_route_and_swaps`
    * - r18
      - 414b5ad's flow, the quad tree (``FLOW_CLOCK_TREE=quad``), on r15's scan database
      - global route, at 2 threads

@@ -7,54 +7,52 @@ in eight SRAMs, interpolates 16 INT8 channels trilinearly, weights each sample a
 points of a head into an INT16 result. It is one hard macro in ASAP7 for 943 ps (1.06 GHz) at SS,
 arrayed by the SoC as eight abutted instances. The specification is in [doc/](doc/index.rst).
 
-![routed sgs, metal layers (r15, before its ECO)](runs/r15_layout.png)
+![routed sgs, metal layers (r20)](runs/r20_layout.png)
 
 The design is **not signed off**. The RTL is frozen (commit 2241d7b, "Load the fill beat registers
-in every cycle") and the outline is fixed at a 249.696 x 157.680 um die. The latest routed run,
-r17, is the ECO's first pass on r15's routed block (r15 rebuilt the flow of commit 6b82c35 from
-synthesis with the tree of `flow/clock_tree.tcl`, then the default). Its recorded `signoff run`:
-SIGNOFF FAIL with 22 checks passed. The pass met every clock item in sign-off (clock-pin slew
-59.1 ps at TT after splitting seven leaf nets, port registers within 28.2 ps of the mean at SS),
-but its setup repair removed a buffer and merged its loads onto a 32-load net that read 496 ps of
-slew once routed, and setup fell from -34.2 ps before the pass to -97.5 ps at SS on 1,730
-endpoints; commit 587a509 keeps the ECO's buffers, and that ECO has not been run. The router left
-three M3 shorts to the supply and a V4 spacing fault, two of them beside r15's spot at (77.6, 23.4)
-um, and sign-off's DRC failed on that V4 fault. The clocks check failed only on its stale pending
-row, now removed. The best reading of setup, hold and slew stays r11's, after its two ECO passes
-(setup -2.22 ps on 3 endpoints, hold met, slew over at TT and FF on three nets). The quad tree
-built by the project's own script (`flow/clock_tree_quad.tcl`, runs/r16) is now the flow's default:
-through the flow's tree, repair and global-route stages on r15's scan database it put every `clk`
-sink between 308.0 and 345.7 ps at SS with setup at -1.08 ps on one endpoint and hold met
-(runs/r18, commit 414b5ad's flow), against 370.2 to 425.4 ps and -14.04 ps for the own tree; it
-is not yet routed in detail. A weakness found before and not run: outside power-up, a
-frame that starts right after both resets can take the base from before the ring reset (runs/r10).
-Open items stand in `signoff/pending`. Later RTL
-changes need a reason from a report, a review or a failing test.
+in every cycle") and the outline is fixed at a 249.696 x 157.680 um die. The latest run, r20, is
+the quad clock tree of `flow/clock_tree_quad.tcl` routed in detail (r19), then the ECO's routed
+pass and the swap stage (`FLOW_ECO=reroute-swap`). Its recorded `signoff run`: **SIGNOFF OPEN with
+26 checks passed**, among them slack in both modes at every corner (setup +6.0 ps at SS, hold
++2.3 ps at FF), routing, LVS, DRC and slew. Two items stay open, each in `signoff/pending`: the
+clock-pin slew of one leaf net of accumulator slot 11 (78.6 ps at TT against 60), which the ECO's
+clock-net split passed over because the leaf also feeds a trim buffer (commit 5bb1566 splits such
+leaves and has not been through sign-off), and the static drop on VSS (6.39% against 3%), local to
+one rail segment between grid vias 16.7 um apart where quad-tree leaf buffers and four slot clock
+gates sit together. The project's clock check meets every tree target on r20 for the first time:
+clk arrives between 280.4 and 344.4 ps at SS, 64.0 ps of skew, port registers within 35.4 ps of the
+mean. The swap stage (`flow/eco_swap.tcl`) repairs setup, slew and
+hold on a routed block by swapping cells between their LVT, SLVT and RVT twins without touching a
+wire, and runs after the ECO's routed pass by default (`FLOW_ECO=reroute-swap`); on r19's route alone it brought setup from -10.2 ps to +6.1 ps and hold at FF from -10.8 ps to
+-5.8 ps, and left the router's three shorts and one slow net (runs/r19). A weakness found before and
+not run: outside power-up, a frame that starts right after both resets can take the base from
+before the ring reset (runs/r10). Open items stand in `signoff/pending`. Later RTL changes need a
+reason from a report, a review or a failing test.
 
 ## Targets and results
 
 | target (SS, 0.63 V, 100 C) | specification | result | run, commit |
 |---|---|---|---|
-| main clock setup | 943 ps | -2.22 ps worst slack at SS, 3 endpoints (`fill_arready` to `u_fill.state_q[13]`), TNS -4.76 ps, sign-off, after the ECO's second pass; r15 before its ECO: -34.2 ps on 281 endpoints (TNS -2,197 ps); r17 after the first ECO pass: -97.5 ps on 1,730 (one merged net, see above) | r11, 74d71be; r15, 6b82c35; r17, 667a792 |
-| hold | 8 ps uncertainty, every corner | met: +1.3 ps at FF, +13.8 ps at TT, +25.6 ps at SS, sign-off; r15 before its ECO: -10.9 ps at FF on 102 endpoints, -8.4 ps at SS and -5.3 ps at TT on 2; r17: -2.5 ps at FF on 6, -3.6 ps at SS on 1, TT met | r11, 74d71be; r15, 6b82c35; r17, 667a792 |
-| clock tree | insertion 350 ps, skew 80 ps, port registers within 40 ps of the mean | tree of `flow/clock_tree.tcl`: clk 333.0 to 402.1 ps at SS on the extracted layout, skew 69.1 ps (met), port registers within 29.7 ps of the mean (met) (`make clock-check`); sign-off: port registers within 27.8 ps at SS (met), clock-pin slew 65.2 ps at TT at 10 pins (60 allowed); r17 after the ECO's first pass: every sign-off clock item met, clock-pin slew 59.1 ps at TT, port registers within 28.2 ps at SS; insertion missed after five attempts (r11's stock tree: 294.8 to 474.0 ps). Quad tree (the default since 00c8dec): 308.0 to 345.7 ps, spread 37.7 ps, port registers within 18.2 ps of the mean at the end of the global-route stage, not routed in detail | r15, 6b82c35; r18, 414b5ad |
-| routing | no violation | r17 after the ECO's first pass: 5 after seven router iterations, in sign-off three M3 shorts to VDD and VSS at (78.09, 23.49), (78.09, 19.71) and (62.47, 14.04) um and one V4 spacing on slot 10's clock net at (78.71, 23.24), LVS 3 shorts; r15 before its ECO: 7 after six router iterations; in sign-off one spot at (77.6, 23.4) um, two M3 shorts (accumulator slot 10's clock net to `net8316`, slot 18's to VDD) and four spacing faults; r11's fault at `leaf_ram[1]` is gone with the leaves 0.576 um apart. r11 after its ECO: 1 fault in sign-off, LVS clean | r17, 667a792; r15, 6b82c35; r11, 74d71be |
-| DRC | clean | r17: one V4 spacing marker at (78.71, 23.24) um, the router's fault, in the 80 windows checked (sign-off); r11 clean in its 80 | r17, 667a792; r11, 74d71be |
-| slew and capacitance | Liberty limits (320 ps slew) | r17: 17 pins over at SS and 16 at TT and FF on one merged net (496.0 ps); r15 before its ECO: 6 pins over at SS on one net (339.9 ps), TT and FF met; r11 after its ECO: SS met, 9 pins over at TT and 59 at FF on three nets; capacitance met, sign-off | r15, 6b82c35; r11, 74d71be |
-| scan | eight chains, every flop | 7 x 1,446 on `clk`, 335 on `ring_clk`, ordered along the tree; `make scan-shift` passes on the final database | r15, 6b82c35 |
+| main clock setup | 943 ps | met: +6.0 ps at SS (`fill_arready` to `u_fill.pick_brick_q[3]`), +112.4 ps at TT, +158.4 ps at FF, sign-off, both modes; r19 after the swaps alone: +6.08 ps on the stage's extraction, met in sign-off | r20, c28a50f; r19, 2bc3f84 |
+| hold | 8 ps uncertainty, every corner | met: +2.3 ps at FF (brick SRAM write data), +8.1 ps at TT, +13.2 ps at SS, sign-off | r20, c28a50f |
+| clock tree | insertion 350 ps, skew 80 ps, port registers within 40 ps of the mean | quad tree: clk 280.4 to 344.4 ps at SS on sign-off's extracted layout, skew 64.0 ps, port registers within 35.4 ps of the mean, all met (`make clock-check`); sign-off: port registers within 34.2 ps at SS (met), clock-pin slew 78.6 ps at TT at 4 pins of one slot 11 leaf (60 allowed, open). Earlier trees missed insertion: 333.0 to 402.1 ps (r15, own tree), 294.8 to 474.0 ps (r11, stock) | r20, c28a50f; r15, 6b82c35 |
+| routing | no violation | met: 0 after the ECO's route, sign-off routing and LVS pass (66,091 nets); r19's first route left 3 M3 shorts to the supply on grid via columns | r20, c28a50f; r19, 20da615 |
+| DRC | clean | met: no judged marker in the 80 windows drawn (sign-off) | r20, c28a50f |
+| slew and capacitance | Liberty limits (320 ps slew) | met: worst 291.4 ps at SS, 295.1 ps at FF; capacitance met, sign-off | r20, c28a50f |
+| scan | eight chains, every flop | 7 x 1,446 on `clk`, 335 on `ring_clk`, ordered along the tree; `make scan-shift` passes on the final database | r20, c28a50f |
 | port budgets and pass-through (R8) | 330 ps inside west and east, 4 ns ring | abutted pair at every corner: index bus setup +335.9 ps and hold +152.7 ps at SS flat, ring +9,630.1 ps and +109.9 ps; the flat run at SS fails on the block's own setup (-4.9 ps) | r11, 74d71be |
-| outline | 54% start, 1.6:1 | 53.6% from the frozen synthesis, 249.696 x 157.680 um die; 58.5% final before the ECO (`make utilization`) | r15, 6b82c35; r07, 4c0b4c7 |
+| outline | 54% start, 1.6:1 | 53.6% from the frozen synthesis, 249.696 x 157.680 um die; 58.08% final (`make utilization`) | r20, c28a50f; r07, 4c0b4c7 |
 | keep-out | 15 x 15 um north-east, no cells, no M1 to M4 | held by `scripts/check_floorplan.tcl` on the final database | r07, 1248c6e |
 | east and west pin match | offset and layer within one track | met, `scripts/check_floorplan.tcl` | r07, 1248c6e |
 | layers | signals M1 to M7, supply M8 and M9 | signals M2 to M7; supply on M1 rails, M8 and M9 straps | r07, 0eb3319 |
-| static IR drop | 3% per rail | 1.86% VDD, 2.60% VSS at 68.1 mW of workload power, sign-off | r11, 74d71be |
-| SLVT share | at most 25% of cells | 1.88% (clock tree buffers), `make vt-mix`; 1.97% on r11 after its ECO | r15, 6b82c35; r11, 74d71be |
+| static IR drop | 3% per rail | VDD 2.57% (met), VSS 6.39% (missed: 40.3 mV on one rail segment under quad-tree leaf buffers and slot clock gates), sign-off; 1.86% and 2.60% with r11's stock tree | r20, c28a50f; r11, 74d71be |
+| SLVT share | at most 25% of cells | 1.71% of 64,497 cells, `make vt-mix` | r20, c28a50f |
 | unknown control outputs after reset | none | none in `make four-state` | 6c37292 |
 | bench coverage | 90% of lines and branches | 99.7% of lines, 99.2% of branches | d313b62 |
 | mutants | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 (default draw); 27 of 30, 19 of 20 (`--seed 2`) | d313b62 |
 | hit window | corners within 9 cycles of acceptance | RTL assertion holds in all twelve bench runs | bench, 41da245 |
 | throughput goal | `query_cycles * lanes / 4` at most 64 | 128.00 x 2 / 4 = 64.0, sign-off goals check | r07, 1248c6e |
-| size | about 50,000 placed cells | 59,018 cells synthesized, 72,519 placed after the ECO's second pass at `LANES` = 2 | r11, 74d71be |
+| size | about 50,000 placed cells | 59,018 cells synthesized, 64,497 placed after the ECO at `LANES` = 2 | r20, c28a50f |
 | timing models | within 3% of the period at every port | every arc within 28.29 ps except `pt_tready` hold (209.9 ps at SS, 142.4 at TT, 105.0 at FF) | r17, 667a792; r11, 74d71be |
 | two abutted instances | DRC clean | 0 markers at the seam in a 10 um window (`make pair-drc` on the routed GDS) | r11, 74d71be |
 
@@ -72,7 +70,7 @@ Python 3, with the ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME/platfo
 | `make bench-local` | the twelve bench runs in Verilator, outside signoff |
 | `make model` | the two Murphi models of the cache protocol (outside CI, about four minutes) |
 | `make place`, `make flow-report` | synthesis, floorplan, power grid and placement, then timing and congestion reports |
-| `make scan`, `make cts`, `make groute`, `make route`, `make eco`, `make gds` | the later stages, each from the previous checkpoint (the clock tree is the quad tree of `flow/clock_tree_quad.tcl`; `FLOW_CLOCK_TREE=own` selects the tree of `flow/clock_tree.tcl`, as in r15, and `FLOW_CLOCK_TREE=stock` the stock builder's tree) |
+| `make scan`, `make cts`, `make groute`, `make route`, `make eco`, `make gds` | the later stages, each from the previous checkpoint (the clock tree is the quad tree of `flow/clock_tree_quad.tcl`; `FLOW_CLOCK_TREE=own` selects the tree of `flow/clock_tree.tcl`, as in r15, and `FLOW_CLOCK_TREE=stock` the stock builder's tree; the ECO is the routed pass of `flow/eco.tcl` and then the swaps of `flow/eco_swap.tcl`, `FLOW_ECO=swap` runs the swaps alone and `FLOW_ECO=reroute` the two routed passes) |
 | `make scan-shift` | shifts a pattern through every scan chain of the scanned netlist (Icarus) |
 | `make views`, `make model-agreement` | the hand-off views (Liberty for SS, TT and FF, abstract LEF, netlist, SPEF, pin order) and their agreement with the netlist |
 | `make clock-check`, `make utilization` | clock insertion, skew and port registers at every register and SRAM clock pin; utilization against the 54% start |
