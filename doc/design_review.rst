@@ -80,7 +80,8 @@ Findings
      - At most 330 ps inside the block on every pass-through path (4 ns on the ring), enforced
        by 585 ps of outside delay in the SDC, with a register at every pass-through pin.
      - ``make pair-timing``: the seam paths pass at SS, TT and FF with the Liberty views and
-       flat with both netlists and their parasitics (runs, r07; again on r15 and r17, runs, r17)
+       flat with both netlists and their parasitics (runs, r07; again on r15 and r17, runs, r17); on
+       r20 every path of the pair passes flat too, setup +3.0 ps at SS and hold +2.3 ps at FF (runs, r20)
    * - R9
      - At 943 ps less uncertainty, OCV, clock-to-output, setup, an 8:1 select and 120 um of wire,
        about 600 ps remain for a subtract, a 9 x 8 multiply, an add and rounding, which need

@@ -158,6 +158,16 @@ reached.
      - not run
      - n/a
      - :doc:`r16_quad_clock_tree`
+   * - r21
+     - r19's route; r20's ECO with the trim-buffer leaf split (5bb1566)
+     - ECO and swaps; not signed off
+     - +8.97 (stage's own extraction)
+     - 0
+     - +2.79
+     - 0
+     - 14 after the ECO's route (7 shorts)
+     - not read
+     - :doc:`r21_leaf_split`
    * - r20
      - r19's route; the ECO's first pass (587a509) and the swaps (2bc3f84), ``FLOW_ECO=reroute-swap``
      - whole recorded sign-off run SIGNOFF OPEN, 26 passed; open: IR drop (VSS 6.39%) and clocks

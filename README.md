@@ -17,7 +17,8 @@ pass and the swap stage (`FLOW_ECO=reroute-swap`). Its recorded `signoff run`: *
 +2.3 ps at FF), routing, LVS, DRC and slew. Two items stay open, each in `signoff/pending`: the
 clock-pin slew of one leaf net of accumulator slot 11 (78.6 ps at TT against 60), which the ECO's
 clock-net split passed over because the leaf also feeds a trim buffer (commit 5bb1566 splits such
-leaves and has not been through sign-off), and the static drop on VSS (6.39% against 3%), local to
+leaves: in r21 the worst clock-pin slew read 52.1 ps, but that run's route ended with 14 faults
+and was not signed off), and the static drop on VSS (6.39% against 3%), local to
 one rail segment between grid vias 16.7 um apart where quad-tree leaf buffers and four slot clock
 gates sit together. The project's clock check meets every tree target on r20 for the first time:
 clk arrives between 280.4 and 344.4 ps at SS, 64.0 ps of skew, port registers within 35.4 ps of the
@@ -40,7 +41,7 @@ reason from a report, a review or a failing test.
 | DRC | clean | met: no judged marker in the 80 windows drawn (sign-off) | r20, c28a50f |
 | slew and capacitance | Liberty limits (320 ps slew) | met: worst 291.4 ps at SS, 295.1 ps at FF; capacitance met, sign-off | r20, c28a50f |
 | scan | eight chains, every flop | 7 x 1,446 on `clk`, 335 on `ring_clk`, ordered along the tree; `make scan-shift` passes on the final database | r20, c28a50f |
-| port budgets and pass-through (R8) | 330 ps inside west and east, 4 ns ring | abutted pair at every corner: index bus setup +335.9 ps and hold +152.7 ps at SS flat, ring +9,630.1 ps and +109.9 ps; the flat run at SS fails on the block's own setup (-4.9 ps) | r11, 74d71be |
+| port budgets and pass-through (R8) | 330 ps inside west and east, 4 ns ring | abutted pair at every corner, `make pair-timing` passes: index bus setup +342.9 ps and hold +140.3 ps at SS flat (+369.6 and +186.7 ps with the views), ring +9,643.1 ps and +127.2 ps; every path of the pair flat: setup +3.0 ps at SS, hold +2.3 ps at FF | r20, c28a50f |
 | outline | 54% start, 1.6:1 | 53.6% from the frozen synthesis, 249.696 x 157.680 um die; 58.08% final (`make utilization`) | r20, c28a50f; r07, 4c0b4c7 |
 | keep-out | 15 x 15 um north-east, no cells, no M1 to M4 | held by `scripts/check_floorplan.tcl` on the final database | r07, 1248c6e |
 | east and west pin match | offset and layer within one track | met, `scripts/check_floorplan.tcl` | r07, 1248c6e |
@@ -53,8 +54,8 @@ reason from a report, a review or a failing test.
 | hit window | corners within 9 cycles of acceptance | RTL assertion holds in all twelve bench runs | bench, 41da245 |
 | throughput goal | `query_cycles * lanes / 4` at most 64 | 128.00 x 2 / 4 = 64.0, sign-off goals check | r07, 1248c6e |
 | size | about 50,000 placed cells | 59,018 cells synthesized, 64,497 placed after the ECO at `LANES` = 2 | r20, c28a50f |
-| timing models | within 3% of the period at every port | every arc within 28.29 ps except `pt_tready` hold (209.9 ps at SS, 142.4 at TT, 105.0 at FF) | r17, 667a792; r11, 74d71be |
-| two abutted instances | DRC clean | 0 markers at the seam in a 10 um window (`make pair-drc` on the routed GDS) | r11, 74d71be |
+| timing models | within 3% of the period at every port | every arc within 28.29 ps except `pt_tready` hold (169.9 ps at SS, 125.6 at TT, 100.1 at FF), `make model-agreement` | r20, c28a50f |
+| two abutted instances | DRC clean | 0 markers at the seam in a 10 um window (`make pair-drc` on the routed GDS) | r20, c28a50f |
 
 ## Use
 
