@@ -115,3 +115,13 @@ Own checks
      - pass: SLVT 1.71% of 64,497 cells
    * - ``make utilization``
      - pass: 53.63% from synthesis, 58.08% final
+   * - ``make views``, ``make model-agreement``
+     - views written (Liberty for SS, TT and FF, abstract, netlist, parasitics, pin order);
+       agreement fails on the hold of ``pt_tready`` alone (169.9 ps at SS, 125.6 at TT, 100.1 at
+       FF; at most 28.29 ps), all other 1,769 arcs of each corner agree, 24 untimed
+   * - ``make pair-timing``
+     - pass at every corner, as views and flat: index bus at SS setup +369.6 ps views and
+       +342.9 ps flat, hold +186.7 and +140.3 ps; ring setup +9,657.4 and +9,643.1 ps; every path
+       of the pair flat: setup +3.0 ps at SS, hold +13.1 ps at SS, +8.1 at TT and +2.3 at FF
+   * - ``make pair-drc``
+     - pass: 0 markers at the seam in a 10 um window
