@@ -160,7 +160,7 @@ reached.
      - :doc:`r16_quad_clock_tree`
    * - r21
      - r19's route; r20's ECO with the trim-buffer leaf split (5bb1566)
-     - ECO and swaps; not signed off
+     - ECO and swaps; sign-off's clocks check alone passes every item; no whole sign-off run
      - +8.97 (stage's own extraction)
      - 0
      - +2.79

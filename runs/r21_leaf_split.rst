@@ -37,5 +37,9 @@ at TT and +11.72 at SS. A probe session outside make read the slew at every ``CL
 that extraction: the worst is 52.1 ps (slot 17), against 78.6 ps at slot 11 when the same probe
 reads r20's, which is sign-off's figure for r20.
 
-r21 was not signed off: with 14 router faults its routing, LVS and DRC would fail where r20's
-pass, and the session had no time left for another ECO route.
+Sign-off's clocks check alone, ``signoff run --only clocks`` on ``build/sgs_c`` through a copy of
+``signoff/sgs.toml`` whose ``[files]`` name that folder (2,251 s), passed all 16 of its items:
+clock-pin slew 52.1 ps at TT at worst, no pin over 60; it failed only on the pending row
+``sgs:clocks``, which describes r20. The whole sign-off was not run on r21: with 14 router faults
+its routing, LVS and DRC would fail where r20's pass, and the session had no time left for another
+ECO route.

@@ -17,8 +17,8 @@ pass and the swap stage (`FLOW_ECO=reroute-swap`). Its recorded `signoff run`: *
 +2.3 ps at FF), routing, LVS, DRC and slew. Two items stay open, each in `signoff/pending`: the
 clock-pin slew of one leaf net of accumulator slot 11 (78.6 ps at TT against 60), which the ECO's
 clock-net split passed over because the leaf also feeds a trim buffer (commit 5bb1566 splits such
-leaves: in r21 the worst clock-pin slew read 52.1 ps, but that run's route ended with 14 faults
-and was not signed off), and the static drop on VSS (6.39% against 3%), local to
+leaves: r21 passes every item of sign-off's clocks check with it, 52.1 ps at worst, but that
+run's ECO route ended with 14 faults and had no whole sign-off run), and the static drop on VSS (6.39% against 3%), local to
 one rail segment between grid vias 16.7 um apart where quad-tree leaf buffers and four slot clock
 gates sit together. The project's clock check meets every tree target on r20 for the first time:
 clk arrives between 280.4 and 344.4 ps at SS, 64.0 ps of skew, port registers within 35.4 ps of the
