@@ -75,6 +75,35 @@ proc legal_point {x y} {
   return [list $x $y]
 }
 
+# no two buffers or gates of the tree share a stretch of rail: a point
+# within 4 um along and 0.5 um across of one already taken moves up or down
+# by two rows (0.54 um) at a time, nearest first. On r20 five BUFx24 leaves
+# of the small gates, 22 uW each, stood within 4.2 um on one VSS rail, at
+# the centroid that the gates of many accumulator slots share, and the
+# static drop peaked there at 6.39% (runs/r20)
+set tree_points {}
+proc apart {x y} {
+  global tree_points
+  set best [list $x $y]
+  foreach k {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6 7 -7 8 -8} {
+    lassign [legal_point $x [expr {$y + 0.54 * $k}]] cx cy
+    set clear 1
+    foreach point $tree_points {
+      lassign $point px py
+      if {abs($px - $cx) < 4.0 && abs($py - $cy) < 0.5} {
+        set clear 0
+        break
+      }
+    }
+    if {$clear} {
+      set best [list $cx $cy]
+      break
+    }
+  }
+  lappend tree_points $best
+  return $best
+}
+
 # items are {iterm x y}
 proc item_centroid {items} {
   set points {}
@@ -152,7 +181,7 @@ proc connect_far {net x y item} {
 # a buffer at the centroid of the items, driving their pins; returns its input as an item
 proc drive {prefix master items} {
   global buffer_count
-  lassign [legal_point {*}[item_centroid $items]] x y
+  lassign [apart {*}[legal_point {*}[item_centroid $items]]] x y
   set name ${prefix}_$buffer_count
   incr buffer_count
   set block [ord::get_db_block]
@@ -266,7 +295,7 @@ foreach net $gated {
   set gate [driver_inst $net]
   set sinks [sink_items $net]
   set k [build_tree clk_g[$gate getId] $net $sinks $leaf_size $leaf_span $leaf_buffer]
-  lassign [legal_point {*}[item_centroid [sink_items $net]]] x y
+  lassign [apart {*}[legal_point {*}[item_centroid [sink_items $net]]]] x y
   $gate setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
   if {[llength $sinks] > $large_gate_fanout} {
     puts "clock_tree: [$net getName], [llength $sinks] sinks, $k quad levels"

@@ -149,7 +149,7 @@ foreach inst [$block getInsts] {
 # no optimize_mirroring here: it would flip locked, routed cells too
 global_connect
 
-# the supply stacks on the rails keep two cuts a level from M1 to M4, so that
+# the supply stacks on the rails keep two cuts a level from M2 to M4, so that
 # their M3 pads block 4 tracks, not 10 (flow/stack_trim.tcl); the router
 # below then routes every wire against the narrower pads
 set trimmed [trim_stacks 2]

@@ -10,9 +10,16 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name Core -power VDD -ground VSS
 
-# M1 rails, fed only where the M9 straps cross them
+# rails on M1 and M2, fed only where the M9 straps cross them. The cells'
+# M1 rails are 18 nm wide, 70 ohm a micron at the 1.268 ohm a square of the
+# platform's RC rules, and on r20 the static drop on VSS rose from 3 mV at a
+# stack to 40.3 mV (6.39%) 8 um along one rail (runs/r20). An M2 rail over
+# each M1 rail, on the M2 track that the platform lays on the row edge, joined
+# to it by a V1 cut every 0.54 um, carries the current in parallel: 46 ohm a
+# micron on its own, about 28 with the M1 rail
 define_pdn_grid -name core -voltage_domains Core -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
@@ -32,6 +39,21 @@ foreach inst [$block getInsts] {
   }
 }
 set columns [lsort -unique -real -index 0 $columns]
+# abutted SRAMs form one column. Spread apart, the pair 3.3 um inside the
+# second SRAM stood 3.6 um from a strap of its own net in the first, and
+# pdngen dropped that strap without a message: on r20 one net of every
+# double column had a gap of 16.7 um between straps (VSS from x = 45.81 to
+# 62.53 um, where the drop peaked)
+set merged {}
+foreach column $columns {
+  lassign $column left right
+  if {[llength $merged] > 0 && abs([lindex $merged end 1] - $left) < 0.01} {
+    lset merged end 1 $right
+  } else {
+    lappend merged $column
+  }
+}
+set columns $merged
 set pair_pitch 10.5
 
 proc spread_pairs {low high} {
@@ -111,7 +133,10 @@ foreach pair $pairs {
 # the stacks keep a wider cut pitch than pdngen's default, which breaks the
 # via spacing rules above M6, and stay four cuts wide, because the upright
 # M5 and M7 allow pads at most 0.48 and 0.64 um wide (M5.W.2, M7.W.2)
-add_pdn_connect -grid core -layers {M1 M9} -cut_pitch {0.114 0.114} -max_columns 4
+add_pdn_connect -grid core -layers {M2 M9} -cut_pitch {0.114 0.114} -max_columns 4
+# one V1 cut every 0.54 um along the rails: pdngen's default fills the whole
+# overlap of the two rails, 6,816 cuts on a rail of 245 um
+add_pdn_connect -grid core -layers {M1 M2} -cut_pitch {0.54 0.54}
 
 # stacks from the M9 straps down to the SRAMs' M4 supply pins
 define_pdn_grid -name sram -macro -cells {fakeram_256x128 fakeram_256x64} -voltage_domains Core \
@@ -120,43 +145,11 @@ add_pdn_connect -grid sram -layers {M4 M9} -cut_pitch {0.114 0.114} -max_columns
 
 pdngen
 
-# pdngen's V1 cuts in the stacks on the rails end 2 nm inside their M2 pad,
-# and a signal V1 on the next M2 track then breaks the corner spacing for
-# cuts without an M2 end cap (V1.S.3, 42 markers in runs/r07); each pad is
-# lengthened along the rail to give its outer cuts an end cap of 20 nm
-set m1 [$tech findLayer M1]
-set m2 [$tech findLayer M2]
-set end_cap [expr {round(0.020 * $dbu)}]
-set lengthened 0
-foreach net {VDD VSS} {
-  set pad_wire [odb::dbSWire_create [$block findNet $net] ROUTED]
-  foreach swire [[$block findNet $net] getSWires] {
-    if {$swire eq $pad_wire} continue
-    foreach wire [$swire getWires] {
-      if {![$wire isVia]} continue
-      set via [$wire getBlockVia]
-      if {$via eq "NULL" || [$via getBottomLayer] ne $m1} continue
-      lassign [$wire getViaXY] x y
-      set cut_left {}
-      set cut_right {}
-      foreach box [$via getBoxes] {
-        if {[[$box getTechLayer] getName] ne "V1"} continue
-        lappend cut_left [$box xMin]
-        lappend cut_right [$box xMax]
-      }
-      foreach box [$via getBoxes] {
-        if {[$box getTechLayer] ne $m2} continue
-        odb::dbSBox_create $pad_wire $m2 \
-          [expr {$x + min([$box xMin], [tcl::mathfunc::min {*}$cut_left] - $end_cap)}] [expr {$y + [$box yMin]}] \
-          [expr {$x + max([$box xMax], [tcl::mathfunc::max {*}$cut_right] + $end_cap)}] [expr {$y + [$box yMax]}] STRIPE
-        incr lengthened
-      }
-    }
-  }
-}
-puts "pdn: $lengthened M2 pads of the rail stacks lengthened"
+# the stacks begin on the M2 rails, so that every rail V1 cut lies inside a
+# continuous M2 rail and keeps its end caps (V1.S.3, 42 markers in runs/r07,
+# when the stacks began on M1 with short M2 pads)
 
-# the stacks keep two cuts a level from M1 to M4, so that their M3 pads block
+# the stacks keep two cuts a level from M2 to M4, so that their M3 pads block
 # 4 tracks, not 10, on every rail under a strap; every router fault that the
 # router left in runs/r08, r09 and r10 lay at such a pad (flow/stack_trim.tcl)
 source flow/stack_trim.tcl

@@ -1,6 +1,5 @@
-# narrower supply stacks on the rails: every via of VDD and VSS from M1 to M4
-# keeps only the middle columns of its cuts, and the M2 pads that flow/pdn.tcl
-# lengthened for the V1 end caps are drawn again for the narrower via.
+# narrower supply stacks on the rails: every via of VDD and VSS from M2 to M4
+# keeps only the middle columns of its cuts.
 # The stacks of flow/pdn.tcl have four cuts side by side on every level, so
 # that the stacks under one M9 strap leave M3 pads about 0.37 um wide on every
 # rail of its net (10 M3 tracks), one above the other every 0.54 um over the
@@ -8,29 +7,26 @@
 # router left was an M3 short or spacing fault against such a pad. With two
 # cuts the pad is 0.14 um wide (4 tracks). V4 to V8 keep four cuts, and the
 # M4 pad of the V4 via still covers the V3 cuts.
-# The V1 to V3 cuts of one stack carry one rail's current from one strap;
+# The V2 and V3 cuts of one stack carry one rail's current from one strap;
 # each level of a stack loses half its cuts (17.2 ohm a cut in the platform's
 # RC rules), which adds about 0.2% to the static drop on an estimate of
 # 60 uA a stack (runs/r11 reads the drop that sign-off computes).
+# The V1 cuts that join the M1 and M2 rails (one row along the whole rail)
+# are left alone.
 # Returns the number of vias that it narrowed; a second call finds none.
 proc trim_stacks {columns} {
   set block [ord::get_db_block]
-  set tech [ord::get_db_tech]
-  set m2 [$tech findLayer M2]
-  set end_cap 20
   set trimmed 0
   set narrow_vias {}
   foreach net {VDD VSS} {
     set net_obj [$block findNet $net]
-    # every via from M1 to M4 that has more columns than asked for
     set replace {}
-    set v1_points {}
     foreach swire [$net_obj getSWires] {
       foreach wire [$swire getWires] {
         if {![$wire isVia]} continue
         set via [$wire getBlockVia]
         if {$via eq "NULL" || ![$via hasParams]} continue
-        if {[[$via getBottomLayer] getName] ni {M1 M2 M3}} continue
+        if {[[$via getBottomLayer] getName] ni {M2 M3}} continue
         set params [$via getViaParams]
         if {[$params getNumCutCols] <= $columns} continue
         if {[$params getNumCutRows] != 1} {
@@ -49,25 +45,7 @@ proc trim_stacks {columns} {
         }
         lassign [$wire getViaXY] x y
         lappend replace [list $swire $wire [dict get $narrow_vias $old_name] $x $y [$wire getWireShapeType]]
-        if {[[$via getBottomLayer] getName] eq "M1"} {
-          dict set v1_points "$x,$y" [dict get $narrow_vias $old_name]
-        }
       }
-    }
-    # the lengthened M2 pads stand centred on the V1 vias that they serve
-    set pads {}
-    foreach swire [$net_obj getSWires] {
-      foreach wire [$swire getWires] {
-        if {[$wire isVia] || [$wire getTechLayer] ne $m2} continue
-        set x [expr {([$wire xMin] + [$wire xMax]) / 2}]
-        set y [expr {([$wire yMin] + [$wire yMax]) / 2}]
-        if {[dict exists $v1_points "$x,$y"]} {
-          lappend pads [list $swire $wire $x $y]
-        }
-      }
-    }
-    if {[llength $pads] != [dict size $v1_points]} {
-      error "stack_trim: $net has [dict size $v1_points] V1 vias to narrow and [llength $pads] M2 pads on them"
     }
     foreach item $replace {
       lassign $item swire wire narrow x y type
@@ -75,28 +53,7 @@ proc trim_stacks {columns} {
       odb::dbSBox_create $swire $narrow $x $y $type
       incr trimmed
     }
-    # the pad reaches 20 nm past the outer cuts, as in flow/pdn.tcl
-    foreach item $pads {
-      lassign $item swire wire x y
-      set narrow [dict get $v1_points "$x,$y"]
-      set cut_left {}
-      set cut_right {}
-      foreach box [$narrow getBoxes] {
-        if {[[$box getTechLayer] getName] ne "V1"} continue
-        lappend cut_left [$box xMin]
-        lappend cut_right [$box xMax]
-      }
-      set pad_low [$wire yMin]
-      set pad_high [$wire yMax]
-      foreach box [$narrow getBoxes] {
-        if {[$box getTechLayer] ne $m2} continue
-        set left [expr {$x + min([$box xMin], [tcl::mathfunc::min {*}$cut_left] - $end_cap)}]
-        set right [expr {$x + max([$box xMax], [tcl::mathfunc::max {*}$cut_right] + $end_cap)}]
-      }
-      odb::dbSBox_destroy $wire
-      odb::dbSBox_create $swire $m2 $left $pad_low $right $pad_high STRIPE
-    }
-    puts "stack_trim: $net, [llength $replace] vias narrowed to $columns cuts, [llength $pads] M2 pads redrawn"
+    puts "stack_trim: $net, [llength $replace] vias narrowed to $columns cuts"
   }
   return $trimmed
 }
