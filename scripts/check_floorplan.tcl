@@ -192,24 +192,45 @@ foreach net_name {VDD VSS} {
     fail "$net_name has no block pin"
   }
 
-  # supply wires: the M1 rails and straps on M8 and M9, joined by via stacks
-  # whose landing pads on the layers between stay under 2 um
+  # supply wires: the M1 rails, each doubled by an M2 rail that lies on it
+  # (pdngen runs an M2 rail up to 0.9 um past the M1 rail's end), and straps on M8 and M9, joined by via stacks whose landing pads on the
+  # layers between stay under 2 um
+  set m1_rails {}
   foreach swire [$net getSWires] {
     foreach wire [$swire getWires] {
-      if {[$wire isVia]} continue
+      if {![$wire isVia] && [[$wire getTechLayer] getName] eq "M1"} {
+        dict lappend m1_rails "[$wire yMin] [$wire yMax]" [list [$wire xMin] [$wire xMax]]
+      }
+    }
+  }
+  foreach swire [$net getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia] || max([$wire getDX], [$wire getDY]) <= 2 * $dbu} continue
       set layer [[$wire getTechLayer] getName]
-      if {$layer ni {M1 M8 M9} && max([$wire getDX], [$wire getDY]) > 2 * $dbu} {
-        fail "$net_name has a supply strap on $layer"
+      if {$layer eq "M2" && [dict exists $m1_rails "[$wire yMin] [$wire yMax]"]} {
+        set on_rail 0
+        foreach span [dict get $m1_rails "[$wire yMin] [$wire yMax]"] {
+          if {[$wire xMin] >= [lindex $span 0] - $dbu && [$wire xMax] <= [lindex $span 1] + $dbu} {
+            set on_rail 1
+          }
+        }
+        if {$on_rail} continue
+      }
+      if {$layer ni {M1 M8 M9}} {
+        fail [format "%s has a supply strap on %s at (%.3f, %.3f) to (%.3f, %.3f) um" $net_name $layer \
+          [um [$wire xMin]] [um [$wire yMin]] [um [$wire xMax]] [um [$wire yMax]]]
       }
     }
   }
 }
 
 # rail feed beside the SRAMs: a rail that ends within 3 um of an SRAM's side
-# has a stack of its net within 4 um of that end, since every point over 3%
+# has a stack of its net (its V2 cuts, on the rail or on the M2 rail's
+# overhang) within 4 um of that end, since every point over 3%
 # of static drop in runs/r07 and r08 lay on such an end, 7.5 and 8 um from
 # its stack (the specification's power grid section)
 set m1 [$tech findLayer M1]
+set m2 [$tech findLayer M2]
 set sram_boxes {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -233,7 +254,7 @@ foreach net_name {VDD VSS} {
     foreach wire [$swire getWires] {
       if {[$wire isVia]} {
         set via [$wire getBlockVia]
-        if {$via ne "NULL" && [$via getBottomLayer] eq $m1} {
+        if {$via ne "NULL" && [$via getBottomLayer] eq $m2} {
           lassign [$wire getViaXY] x y
           dict lappend stacks $y $x
         }
@@ -250,7 +271,7 @@ foreach net_name {VDD VSS} {
     set feeds {}
     if {[dict exists $stacks $y]} {
       foreach x [dict get $stacks $y] {
-        if {$x >= $low && $x <= $high} {
+        if {$x >= $low - $dbu && $x <= $high + $dbu} {
           lappend feeds $x
         }
       }
