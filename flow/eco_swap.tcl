@@ -136,6 +136,72 @@ proc speed_setup {margin hold_reserve} {
   }
   return $swapped
 }
+# clock insertion: above each register or macro clock pin that clk reaches
+# later than the limit, the nearest clock cell that is not yet SLVT and has
+# an SLVT twin among the libraries read here takes that twin. On r22 one
+# register of accumulator slot 18 read 350.3 ps at SS in the project's clock
+# check (at most 350). The clock gates have no SLVT twin here (the sequential
+# library is read as LVT only), so the late branches share the LVT trim
+# buffer above the small gates' quad node, which is the cell taken (r23)
+proc clock_driver {pin} {
+  foreach other [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin]] {
+    if {[get_property $other direction] eq "output"} {
+      return $other
+    }
+  }
+  return ""
+}
+proc late_clk_arrival {pin} {
+  set latest ""
+  set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {![regexp {^\S+ \S+ \S+ clk \^ \(clock prop\)} [$path tag]]} continue
+    set time [expr {[$path arrival] * 1e12}]
+    if {$latest eq "" || $time > $latest} {
+      set latest $time
+    }
+  }
+  $paths finish
+  return $latest
+}
+proc speed_late_sinks {limit} {
+  sta::worst_slack_cmd max
+  set late 0
+  set taken {}
+  foreach pin [all_registers -clock_pins] {
+    set arrival [late_clk_arrival $pin]
+    if {$arrival eq "" || $arrival <= $limit} continue
+    incr late
+    set sink $pin
+    for {set level 0} {$level < 12} {incr level} {
+      set driver [clock_driver $sink]
+      if {$driver eq ""} break
+      set inst_name [get_full_name [get_cells -of_objects $driver]]
+      if {[dict exists $taken $inst_name]} break
+      if {[flavour $inst_name] in {L R} && [set cell [twin $inst_name SL]] ne ""} {
+        replace_cell [get_cells $inst_name] $cell
+        dict set taken $inst_name 1
+        puts [format "eco_swap: clock, %s at %.1f ps, %s to SLVT" [get_full_name $pin] $arrival $inst_name]
+        break
+      }
+      set sink ""
+      foreach input [get_pins -of_objects [get_cells $inst_name] -filter "direction == input"] {
+        if {[get_property $input lib_pin_name] in {A CLK}} {
+          set sink $input
+        }
+      }
+      if {$sink eq ""} break
+    }
+  }
+  puts "eco_swap: clock, $late clock pins later than $limit ps, [dict size $taken] cells swapped to SLVT"
+  return [dict size $taken]
+}
+# 5 ps under the 350 ps target, for the difference between this stage's
+# extraction and sign-off's; the setup and hold swaps below then see the new
+# clock arrivals
+speed_late_sinks 345.0
+
 # 5 ps of margin, since the wires stay as extracted; the hold reserve of
 # 10 ps covers the delay that one swap to SLVT takes off a short path
 puts "eco_swap: [speed_setup 5.0 10.0] cells swapped to SLVT for setup"

@@ -206,6 +206,7 @@ foreach clock {clk ring_clk} {
   set values [dict values $times]
   set low [tcl::mathfunc::min {*}$values]
   set high [tcl::mathfunc::max {*}$values]
+  set latest [lindex [lsort -real -stride 2 -index 1 -decreasing $times] 0]
   set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
   set offset 0.0
   set worst ""
@@ -222,7 +223,7 @@ foreach clock {clk ring_clk} {
     $clock [llength $values] $low $high $mean [expr {$high - $low}] $count $offset]
 
   if {$high > $insertion_limit} {
-    lappend failures [format "%s insertion %.1f ps is above %.0f ps" $clock $high $insertion_limit]
+    lappend failures [format "%s insertion %.1f ps is above %.0f ps at %s" $clock $high $insertion_limit $latest]
   }
   if {$high - $low > $skew_limit} {
     lappend failures [format "%s skew %.1f ps is above %.0f ps" $clock [expr {$high - $low}] $skew_limit]
