@@ -81,7 +81,8 @@ Findings
        by 585 ps of outside delay in the SDC, with a register at every pass-through pin.
      - ``make pair-timing``: the seam paths pass at SS, TT and FF with the Liberty views and
        flat with both netlists and their parasitics (runs, r07; again on r15 and r17, runs, r17); on
-       r20 every path of the pair passes flat too, setup +3.0 ps at SS and hold +2.3 ps at FF (runs, r20)
+       r20 every path of the pair passes flat too, setup +3.0 ps at SS and hold +2.3 ps at FF (runs, r20),
+       and on r23, setup +1.8 ps at SS and hold +2.8 ps at FF (runs, r23)
    * - R9
      - At 943 ps less uncertainty, OCV, clock-to-output, setup, an 8:1 select and 120 um of wire,
        about 600 ps remain for a subtract, a 9 x 8 multiply, an add and rounding, which need
@@ -102,8 +103,9 @@ Findings
        in sign-off and within 29.7 ps in ``make clock-check`` (runs, r15); met again after r15's
        first ECO pass, within 28.2 ps at SS, 21.7 at TT and 18.8 at FF (runs, r17); met with the
        quad tree after the ECO, within 34.2 ps at SS, 25.6 at TT and 32.0 at FF in sign-off and
-       35.4 ps in ``make clock-check`` (runs, r20); missed before, up to 98.5 ps at SS (r07) and
-       73.3 ps (r11, stock tree)
+       35.4 ps in ``make clock-check`` (runs, r20); met on r23, within 31.7 ps at SS, 24.7 at TT
+       and 31.2 at FF in sign-off and 32.5 ps in ``make clock-check`` (runs, r23); missed before,
+       up to 98.5 ps at SS (r07) and 73.3 ps (r11, stock tree)
    * - R11
      - At one brick a cycle, eight-brick points cost one extra cycle a query, so a goal of 65.5
        cycles matched neither the derived 65.0 nor the required 64 and would hide a bubble on one

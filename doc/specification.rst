@@ -531,11 +531,15 @@ so that one instance's ``idxe_`` and ``ringe_`` land on the next instance's ``id
 Power grid
 ~~~~~~~~~~
 
-Signals use M1 to M7. The grid uses the M1 rails and straps on M8 and M9, with stacked vias to the
-rails and to the macros' M4 supply pins. M8 runs parallel to the rails, so the rails are fed only
-where M9 crosses them, and the M9 pitch sets the rail drop. A rail fed at both ends over a length
-L drops j s r L^2 / 8, where s is the 0.54 um strip that one rail supplies and r is about 70
-ohm/um for an M1 rail. At L = 35 um, half of the 3% budget (9.5 mV of 18.9 mV) holds a logic
+Signals use M1 to M7. The grid uses the cell rails and straps on M8 and M9, with stacked vias to
+the rails and to the macros' M4 supply pins. Each M1 rail is doubled by an M2 rail of the same
+width on the M2 track that the platform lays on the row edge, joined to it by a V1 cut every
+0.54 um, and the stacks begin on the M2 rail. These rails are the only supply shapes below M8
+apart from the stacks' pads, and they take one of the seven M2 tracks of a row. M8 runs parallel
+to the rails, so the rails are fed only where M9 crosses them, and the M9 pitch sets the rail
+drop. A rail fed at both ends over a length L drops j s r L^2 / 8, where s is the 0.54 um strip
+that one rail supplies and r is about 70 ohm/um for an M1 rail alone and 28 ohm/um with its M2
+rail. At L = 35 um, half of the 3% budget (9.5 mV of 18.9 mV) holds a logic
 density of about 1.0 mW per 1,000 um2 on average. Placement clusters the repair buffers beside the
 leaf SRAMs' pins and in the channels between the brick SRAMs, where the density is several times
 that average, and a grid of M9 pairs 17 um apart with two-cut stacks dropped 4.4% on VDD and 5.0%
@@ -555,9 +559,20 @@ net, no point of it lies more than 4.7 um from a stack of its net, and two stack
 current. The two pairs are one stripe definition with a 5.4 um pitch: as two definitions, pdngen
 dropped the first strap of the second pair without a message, each channel kept three straps, and
 the rails of one net were fed from one side only, 8 um from their far end, where sign-off's static
-analysis of r08 read 3.8% on VDD and 5.9% on VSS (runs/r08). The stacks' M2 pads are lengthened along the rail to give the outer V1 cuts a 20 nm M2 end
-cap, since pdngen's pads end 2 nm past them and a signal V1 on the next track then broke the corner
-spacing for cuts without an end cap (V1.S.3, runs/r07).
+analysis of r08 read 3.8% on VDD and 5.9% on VSS (runs/r08).
+
+Two abutted brick SRAMs form one column for the spacing of the pairs. Spaced per macro, the
+first pair of the second macro stood 3.6 um from a strap of its own net in the first, pdngen
+dropped that strap without a message, and one net of every double column had 16.7 um between
+straps. On r20 the VSS drop peaked at 6.39% in such a gap, on one rail under five BUFx24 leaves
+of the quad tree (22 uW each) that stood within 4.2 um of each other (runs/r20). Beside the
+restored straps, the M2 rails and the spacing of the tree's buffers (no two of them within 4 um
+along and 0.5 um across, so that they sit on different rails) were made for that case. With the
+grid rebuilt on r20's placement and sign-off's r20 instance powers, OpenROAD's static analysis
+read 4.9% on VSS with the restored straps alone and 2.2% with the M2 rails as well, and sign-off
+read 1.32% on VDD and 1.19% on VSS on the routed r22 (runs/r22).
+With the stacks on M2, every rail V1 cut lies inside a continuous M2 rail and keeps its end caps,
+which the short M2 pads of stacks on M1 did not (V1.S.3, runs/r07).
 
 The block's supply pins are its M9 straps, which stand clear of the west and east edges (3.2 um
 and 4.2 um) so that abutted copies keep M9 spacing.

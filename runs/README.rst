@@ -158,6 +158,27 @@ reached.
      - not run
      - n/a
      - :doc:`r16_quad_clock_tree`
+   * - r23
+     - b64b487: r22's first ECO pass, then the swaps with the clock step
+     - whole recorded sign-off run SIGNOFF PASS, 28 passed; own checks pass but for model agreement
+     - +5.1 (sign-off)
+     - 0
+     - +2.8
+     - 0
+     - 0 after the ECO's route (r22); no DRC marker in the 80 windows; LVS clean
+     - 64,540
+     - :doc:`r23_clock_swap`
+   * - r22
+     - 4c7358a (M2 rails, restored straps, tree buffers apart), from the grid on
+     - whole sign-off run SIGNOFF FAIL, 26 passed, failed only on the stale pending rows of IR
+       drop and clocks (VDD 1.32%, VSS 1.19%, clock-pin slew 55.8 ps)
+     - +5.3 (sign-off)
+     - 0
+     - +2.8
+     - 0
+     - 2 after the first route, 0 after the ECO's route; no DRC marker in the 80 windows; LVS clean
+     - 64,540
+     - :doc:`r22_rail_grid`
    * - r21
      - r19's route; r20's ECO with the trim-buffer leaf split (5bb1566)
      - ECO and swaps; sign-off's clocks check alone passes every item; no whole sign-off run

@@ -7,55 +7,56 @@ in eight SRAMs, interpolates 16 INT8 channels trilinearly, weights each sample a
 points of a head into an INT16 result. It is one hard macro in ASAP7 for 943 ps (1.06 GHz) at SS,
 arrayed by the SoC as eight abutted instances. The specification is in [doc/](doc/index.rst).
 
-![routed sgs, metal layers (r20)](runs/r20_layout.png)
+![routed sgs, metal layers (r23)](runs/r23_layout.png)
 
-The design is **not signed off**. The RTL is frozen (commit 2241d7b, "Load the fill beat registers
-in every cycle") and the outline is fixed at a 249.696 x 157.680 um die. The latest run, r20, is
-the quad clock tree of `flow/clock_tree_quad.tcl` routed in detail (r19), then the ECO's routed
-pass and the swap stage (`FLOW_ECO=reroute-swap`). Its recorded `signoff run`: **SIGNOFF OPEN with
-26 checks passed**, among them slack in both modes at every corner (setup +6.0 ps at SS, hold
-+2.3 ps at FF), routing, LVS, DRC and slew. Two items stay open, each in `signoff/pending`: the
-clock-pin slew of one leaf net of accumulator slot 11 (78.6 ps at TT against 60), which the ECO's
-clock-net split passed over because the leaf also feeds a trim buffer (commit 5bb1566 splits such
-leaves: r21 passes every item of sign-off's clocks check with it, 52.1 ps at worst, but that
-run's ECO route ended with 14 faults and had no whole sign-off run), and the static drop on VSS (6.39% against 3%), local to
-one rail segment between grid vias 16.7 um apart where quad-tree leaf buffers and four slot clock
-gates sit together. The project's clock check meets every tree target on r20 for the first time:
-clk arrives between 280.4 and 344.4 ps at SS, 64.0 ps of skew, port registers within 35.4 ps of the
-mean. The swap stage (`flow/eco_swap.tcl`) repairs setup, slew and
-hold on a routed block by swapping cells between their LVT, SLVT and RVT twins without touching a
-wire, and runs after the ECO's routed pass by default (`FLOW_ECO=reroute-swap`); on r19's route alone it brought setup from -10.2 ps to +6.1 ps and hold at FF from -10.8 ps to
--5.8 ps, and left the router's three shorts and one slow net (runs/r19). A weakness found before and
-not run: outside power-up, a frame that starts right after both resets can take the base from
-before the ring reset (runs/r10). Open items stand in `signoff/pending`. Later RTL changes need a
+The block's recorded `signoff run` gives **SIGNOFF PASS** (r23, 28 checks passed), but the design
+is **not yet signed off as a whole**: one of the project's own checks, model agreement, misses on
+two port arcs (below). The RTL is frozen (commit 2241d7b, "Load the fill beat registers in every
+cycle") and the outline is fixed at a 249.696 x 157.680 um die.
+
+The latest run, r23, is the flow from the power grid on (r22), the ECO's routed pass, and the swap
+stage with its clock step (`FLOW_ECO=reroute-swap`). Sign-off meets slack in both modes at every
+corner (setup +5.1 ps at SS, hold +2.8 ps at FF), the static drop (1.32% on VDD, 1.19% on VSS),
+the clock-pin slew (55.8 ps) and port register balance, and finds routing, LVS and DRC clean. The
+project's own checks pass on r23 (clock tree, scan shift, Vt mix, utilization, floorplan, abutted
+pair timing and DRC) except model agreement. The Liberty views keep one delay per port arc, the
+longest, so the hold of `pt_tready` lies 192.8 ps from the netlist's at SS (111.2 ps at FF), and
+that of `fill_arid[2]` 28.31 ps against 28.29; the item stands in `signoff/pending`.
+
+The cell rails are doubled on M2 (r22). The specification puts power on M8 and M9; the M2 rails
+are, with the M1 rails and the stacks' pads, the only supply shapes below M8. With the M1 rails
+alone, the VSS drop reached 6.39% on r20 under a cluster of clock buffers (runs/r20, r22). The
+whole `make signoff` from a clean checkout has not been run on this flow: r23 was built in stages
+(runs/r23). A weakness found before and not run: outside power-up, a frame that starts right after
+both resets can take the base from before the ring reset (runs/r10). Later RTL changes need a
 reason from a report, a review or a failing test.
 
 ## Targets and results
 
 | target (SS, 0.63 V, 100 C) | specification | result | run, commit |
 |---|---|---|---|
-| main clock setup | 943 ps | met: +6.0 ps at SS (`fill_arready` to `u_fill.pick_brick_q[3]`), +112.4 ps at TT, +158.4 ps at FF, sign-off, both modes; r19 after the swaps alone: +6.08 ps on the stage's extraction, met in sign-off | r20, c28a50f; r19, 2bc3f84 |
-| hold | 8 ps uncertainty, every corner | met: +2.3 ps at FF (brick SRAM write data), +8.1 ps at TT, +13.2 ps at SS, sign-off | r20, c28a50f |
-| clock tree | insertion 350 ps, skew 80 ps, port registers within 40 ps of the mean | quad tree: clk 280.4 to 344.4 ps at SS on sign-off's extracted layout, skew 64.0 ps, port registers within 35.4 ps of the mean, all met (`make clock-check`); sign-off: port registers within 34.2 ps at SS (met), clock-pin slew 78.6 ps at TT at 4 pins of one slot 11 leaf (60 allowed, open). Earlier trees missed insertion: 333.0 to 402.1 ps (r15, own tree), 294.8 to 474.0 ps (r11, stock) | r20, c28a50f; r15, 6b82c35 |
-| routing | no violation | met: 0 after the ECO's route, sign-off routing and LVS pass (66,091 nets); r19's first route left 3 M3 shorts to the supply on grid via columns | r20, c28a50f; r19, 20da615 |
-| DRC | clean | met: no judged marker in the 80 windows drawn (sign-off) | r20, c28a50f |
-| slew and capacitance | Liberty limits (320 ps slew) | met: worst 291.4 ps at SS, 295.1 ps at FF; capacitance met, sign-off | r20, c28a50f |
-| scan | eight chains, every flop | 7 x 1,446 on `clk`, 335 on `ring_clk`, ordered along the tree; `make scan-shift` passes on the final database | r20, c28a50f |
-| port budgets and pass-through (R8) | 330 ps inside west and east, 4 ns ring | abutted pair at every corner, `make pair-timing` passes: index bus setup +342.9 ps and hold +140.3 ps at SS flat (+369.6 and +186.7 ps with the views), ring +9,643.1 ps and +127.2 ps; every path of the pair flat: setup +3.0 ps at SS, hold +2.3 ps at FF | r20, c28a50f |
-| outline | 54% start, 1.6:1 | 53.6% from the frozen synthesis, 249.696 x 157.680 um die; 58.08% final (`make utilization`) | r20, c28a50f; r07, 4c0b4c7 |
+| main clock setup | 943 ps | met: +5.1 ps at SS (`fill_arready` to `u_fill.state_q[13]`), +96.0 ps at TT, +133.1 ps at FF, sign-off, both modes | r23, b64b487 |
+| hold | 8 ps uncertainty, every corner | met: +2.8 ps at FF (leaf SRAM write data), +7.1 ps at TT, +9.3 ps at SS, sign-off | r23, b64b487 |
+| clock tree | insertion 350 ps, skew 80 ps, port registers within 40 ps of the mean | quad tree: clk 282.9 to 345.6 ps at SS on sign-off's extracted layout, skew 62.7 ps, port registers within 32.5 ps of the mean, all met (`make clock-check`); sign-off: clock-pin slew 55.8 ps at TT (at most 60), port registers within 31.7 ps at SS; r22 read 350.3 ps before the swap stage's clock step | r23, b64b487; r22, 4c7358a |
+| routing | no violation | met: 0 after the ECO's route, sign-off routing and LVS pass; r22's first route left 2 M3 shorts to the supply at stacks, which the ECO's route cleared | r23, b64b487; r22, 4c7358a |
+| DRC | clean | met: no judged marker in the 80 windows drawn (sign-off) | r23, b64b487 |
+| slew and capacitance | Liberty limits (320 ps slew) | met: worst 302.7 ps at SS, 285.7 ps at FF; capacitance met, sign-off | r23, b64b487 |
+| scan | eight chains, every flop | 7 x 1,446 on `clk`, 335 on `ring_clk`, ordered along the tree; `make scan-shift` passes on the final database | r23, b64b487 |
+| port budgets and pass-through (R8) | 330 ps inside west and east, 4 ns ring | abutted pair at every corner, `make pair-timing` passes: index bus setup +350.5 ps and hold +130.8 ps at SS flat (+377.4 and +177.7 ps with the views), ring +9,634.4 ps and +144.3 ps; every path of the pair flat: setup +1.8 ps at SS, hold +2.8 ps at FF | r23, b64b487 |
+| outline | 54% start, 1.6:1 | 53.6% from the frozen synthesis, 249.696 x 157.680 um die; 58.10% final (`make utilization`) | r23, b64b487; r07, 4c0b4c7 |
 | keep-out | 15 x 15 um north-east, no cells, no M1 to M4 | held by `scripts/check_floorplan.tcl` on the final database | r07, 1248c6e |
 | east and west pin match | offset and layer within one track | met, `scripts/check_floorplan.tcl` | r07, 1248c6e |
-| layers | signals M1 to M7, supply M8 and M9 | signals M2 to M7; supply on M1 rails, M8 and M9 straps | r07, 0eb3319 |
-| static IR drop | 3% per rail | VDD 2.57% (met), VSS 6.39% (missed: 40.3 mV on one rail segment under quad-tree leaf buffers and slot clock gates), sign-off; 1.86% and 2.60% with r11's stock tree | r20, c28a50f; r11, 74d71be |
-| SLVT share | at most 25% of cells | 1.71% of 64,497 cells, `make vt-mix` | r20, c28a50f |
+| layers | signals M1 to M7, supply M8 and M9 | signals M2 to M7; supply straps on M8 and M9; the cell rails on M1, each doubled by an M2 rail (the only supply on M2 besides the stacks' pads) | r23, b64b487; r22, 4c7358a |
+| static IR drop | 3% per rail | met: VDD 1.32%, VSS 1.19%, sign-off; r20 read 6.39% on VSS with the M1 rails alone | r23, b64b487; r20, c28a50f |
+| SLVT share | at most 25% of cells | 1.76% of 64,540 cells, `make vt-mix` | r23, b64b487 |
 | unknown control outputs after reset | none | none in `make four-state` | 6c37292 |
 | bench coverage | 90% of lines and branches | 99.7% of lines, 99.2% of branches | d313b62 |
 | mutants | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 (default draw); 27 of 30, 19 of 20 (`--seed 2`) | d313b62 |
 | hit window | corners within 9 cycles of acceptance | RTL assertion holds in all twelve bench runs | bench, 41da245 |
 | throughput goal | `query_cycles * lanes / 4` at most 64 | 128.00 x 2 / 4 = 64.0, sign-off goals check | r07, 1248c6e |
-| size | about 50,000 placed cells | 59,018 cells synthesized, 64,497 placed after the ECO at `LANES` = 2 | r20, c28a50f |
-| timing models | within 3% of the period at every port | every arc within 28.29 ps except `pt_tready` hold (169.9 ps at SS, 125.6 at TT, 100.1 at FF), `make model-agreement` | r20, c28a50f |
-| two abutted instances | DRC clean | 0 markers at the seam in a 10 um window (`make pair-drc` on the routed GDS) | r20, c28a50f |
+| size | about 50,000 placed cells | 59,018 cells synthesized, 64,540 placed after the ECO at `LANES` = 2 | r23, b64b487 |
+| timing models | within 3% of the period at every port | missed on two holds: `pt_tready` (192.8 ps at SS, 140.7 at TT, 111.2 at FF) and `fill_arid[2]` at SS (28.31 ps); every other arc within 28.29 ps, `make model-agreement` | r23, b64b487 |
+| two abutted instances | DRC clean | 0 markers at the seam in a 10 um window (`make pair-drc` on the routed GDS) | r23, b64b487 |
 
 ## Use
 
