@@ -129,43 +129,55 @@ Test
 
 ``scan_en`` must be 0 in functional mode. In scan shift it is 1 and both clocks run at 10 ns.
 There are eight chains on ``scan_in[7:0]`` and ``scan_out[7:0]``. Chains 0 to 6 hold the main
-domain and chain 7 the ring domain. ``scan_out`` is tied low until scan insertion.
+domain and chain 7 the ring domain. The flops are stitched after placement, in the order of the
+clock tree: on r23, 1,446 flops on each of chains 0 to 6 and 335 on chain 7.
 
 
 Hand-off views
 --------------
 
-At this stage the flow builds only the synthesized netlist and the placed database. Every view
-that needs a routed layout is not built yet.
+``make gds`` streams the layout and ``make views`` writes the other views from the final database
+into ``build/sgs/views``. ``make model-agreement`` times each Liberty view against the netlist
+with its parasitics at every port.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 45 25
+   :widths: 26 50 24
 
    * - View
      - Contents
-     - Status
+     - File
    * - GDS
-     - full layout
-     - not built yet
+     - full layout, streamed with the platform's layer map
+     - ``build/sgs/final.gds``
    * - abstract LEF
-     - outline, pins, keep-out and routing blockages
-     - not built yet
+     - outline, pins, keep-out and blockages of the occupied layers
+     - ``sgs.lef``
    * - Liberty at SS, TT and FF
-     - port timing, within 3% of the period of full-netlist timing at every port
-     - not built yet
+     - port timing, each corner written in a session of its own, clocks undriven
+     - ``sgs_ss.lib``, ``sgs_tt.lib``, ``sgs_ff.lib`` and the early models ``sgs_ss_min.lib``,
+       ``sgs_tt_min.lib``, ``sgs_ff_min.lib``
    * - netlist
-     - final netlist
-     - synthesized netlist only
+     - final netlist, without taps and fillers
+     - ``sgs.v``
    * - SPEF
-     - extracted parasitics
-     - not built yet
+     - extracted parasitics, one set for every corner, since the kit has one set of extraction
+       rules
+     - ``sgs_ss.spef``, ``sgs_tt.spef``, ``sgs_ff.spef``
    * - SDC
      - constraints for ``func`` and ``shift``
-     - read by synthesis and placement
+     - ``constraints/``
    * - pin-order file
      - order, offset and layer of every pin on each edge
-     - not built yet
+     - ``sgs.pins``
    * - ring register map
      - :doc:`ring_registers`
-     - written
+     - in this specification
+
+Each corner has two Liberty files of the one cell ``sgs``. The model (``sgs_ss.lib``) holds the
+longest delay of each output arc, for setup; the early model (``sgs_ss_min.lib``) holds the
+shortest, for hold, and is read with ``read_liberty -min``. Their setup and hold checks at the
+inputs are the same. A timer that reads the model alone takes the longest delay for hold too, and
+then sees an output change later than it can: ``pt_tready``, which the intake forms from several
+registers, by 192.8 ps at SS on r23. The arcs from ``rst_n`` keep the longest delay in both files,
+since the block's SDC times no hold from the reset ports.

@@ -73,3 +73,12 @@ set_load 0 [all_outputs]
 read_spef $views/sgs_$corner.spef
 
 write_timing_model -library_name sgs_$corner -cell_name sgs $views/sgs_$corner.lib
+
+# the model keeps the longest delay of each output arc; the early model
+# holds the shortest (flow/views_min.tcl)
+source flow/views_min.tcl
+set shortened [views_write_min_lib $views/sgs_$corner.lib $views/sgs_${corner}_min.lib]
+puts "views: sgs_${corner}_min.lib shortens $shortened output arcs"
+if {[llength $views_min_untimed]} {
+  puts "views: longest delay only, no hold timed: [join $views_min_untimed {, }]"
+}

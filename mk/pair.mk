@@ -5,7 +5,7 @@ PAIR_LEF ?= $(PAIR_VIEWS)/sgs.lef
 PAIR_DIR ?= build/pair
 PAIR_THREADS ?= 2
 PAIR_CORNERS := ss tt ff
-PAIR_VIEW_FILES := $(foreach corner,$(PAIR_CORNERS),$(PAIR_VIEWS)/sgs_$(corner).lib $(PAIR_VIEWS)/sgs_$(corner).spef) $(PAIR_VIEWS)/sgs.v
+PAIR_VIEW_FILES := $(foreach corner,$(PAIR_CORNERS),$(PAIR_VIEWS)/sgs_$(corner).lib $(PAIR_VIEWS)/sgs_$(corner)_min.lib $(PAIR_VIEWS)/sgs_$(corner).spef) $(PAIR_VIEWS)/sgs.v
 
 # sta's own numbers for a name that matches nothing
 PAIR_UNMATCHED := ^Warning (349|351|354|361|363|366|471):

@@ -3,8 +3,9 @@ VIEWS_DIR ?= $(FLOW_BUILD)/views
 VIEWS_PARASITICS ?= extract
 VIEWS_THREADS ?= 2
 VIEWS_LOGS := $(VIEWS_DIR)/logs
-VIEWS_INPUTS := $(VIEWS_ODB) flow/platform.tcl constraints/sgs_func.sdc constraints/sgs_ports.tcl
-VIEWS_LIBS := $(VIEWS_DIR)/sgs_ss.lib $(VIEWS_DIR)/sgs_tt.lib $(VIEWS_DIR)/sgs_ff.lib
+VIEWS_INPUTS := $(VIEWS_ODB) flow/platform.tcl flow/views_min.tcl constraints/sgs_func.sdc constraints/sgs_ports.tcl
+# each corner's model and its early model (flow/views_min.tcl)
+VIEWS_LIBS := $(foreach corner,ss tt ff,$(VIEWS_DIR)/sgs_$(corner).lib $(VIEWS_DIR)/sgs_$(corner)_min.lib)
 VIEWS_SPEFS := $(VIEWS_DIR)/sgs_ss.spef $(VIEWS_DIR)/sgs_tt.spef $(VIEWS_DIR)/sgs_ff.spef
 
 export VIEWS_ODB VIEWS_DIR VIEWS_PARASITICS VIEWS_THREADS
@@ -25,13 +26,13 @@ views: $(VIEWS_LIBS) $(VIEWS_DIR)/sgs.lef $(VIEWS_DIR)/sgs.v $(VIEWS_SPEFS) $(VI
 
 # the slow corner's session also writes the abstract, the netlist and the
 # parasitics that the other corners read
-$(VIEWS_DIR)/sgs_ss.lib $(VIEWS_DIR)/sgs.lef $(VIEWS_DIR)/sgs.v $(VIEWS_SPEFS) &: $(VIEWS_INPUTS) flow/views.tcl
+$(VIEWS_DIR)/sgs_ss.lib $(VIEWS_DIR)/sgs_ss_min.lib $(VIEWS_DIR)/sgs.lef $(VIEWS_DIR)/sgs.v $(VIEWS_SPEFS) &: $(VIEWS_INPUTS) flow/views.tcl
 	$(call views_openroad,VIEWS_CORNER=ss,views_ss,flow/views.tcl)
 
-$(VIEWS_DIR)/sgs_tt.lib: $(VIEWS_DIR)/sgs_tt.spef $(VIEWS_INPUTS) flow/views.tcl
+$(VIEWS_DIR)/sgs_tt.lib $(VIEWS_DIR)/sgs_tt_min.lib &: $(VIEWS_DIR)/sgs_tt.spef $(VIEWS_INPUTS) flow/views.tcl
 	$(call views_openroad,VIEWS_CORNER=tt,views_tt,flow/views.tcl)
 
-$(VIEWS_DIR)/sgs_ff.lib: $(VIEWS_DIR)/sgs_ff.spef $(VIEWS_INPUTS) flow/views.tcl
+$(VIEWS_DIR)/sgs_ff.lib $(VIEWS_DIR)/sgs_ff_min.lib &: $(VIEWS_DIR)/sgs_ff.spef $(VIEWS_INPUTS) flow/views.tcl
 	$(call views_openroad,VIEWS_CORNER=ff,views_ff,flow/views.tcl)
 
 $(VIEWS_DIR)/sgs.pins: $(VIEWS_ODB) flow/pin_order.tcl

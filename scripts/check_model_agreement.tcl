@@ -101,7 +101,9 @@ if {[info exists ::env(AGREEMENT_SIDE)]} {
     puts $top "endmodule"
     close $top
   } else {
-    read_liberty $views/sgs_$corner.lib
+    # the model for setup and the early model for hold
+    read_liberty -max $views/sgs_$corner.lib
+    read_liberty -min $views/sgs_${corner}_min.lib
     read_verilog $work/sgs_model_top.v
     link_design sgs_model_top
   }
@@ -145,7 +147,7 @@ foreach corner $corners {
     file delete -force $work/${side}_$corner.txt
   }
   set missing {}
-  foreach file [list $database $views/sgs_$corner.lib $views/sgs_$corner.spef] {
+  foreach file [list $database $views/sgs_$corner.lib $views/sgs_${corner}_min.lib $views/sgs_$corner.spef] {
     if {![file exists $file]} {
       lappend missing $file
     }

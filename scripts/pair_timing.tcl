@@ -26,8 +26,10 @@ foreach lib $macro_libs {
 
 # the two copies, as Liberty views or as netlists with their parasitics
 if {$run eq "views"} {
+  # the model for setup and the early model for hold
   set view [require $views/sgs_$corner.lib]
-  read_liberty $view
+  read_liberty -max $view
+  read_liberty -min [require $views/sgs_${corner}_min.lib]
   read_verilog [require $netlist]
   link_design sgs_pair
 
