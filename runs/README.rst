@@ -160,14 +160,15 @@ reached.
      - :doc:`r16_quad_clock_tree`
    * - r23
      - b64b487: r22's first ECO pass, then the swaps with the clock step
-     - whole recorded sign-off run SIGNOFF PASS, 28 passed; own checks pass but for model agreement
+     - whole recorded sign-off run SIGNOFF PASS, 28 passed; own checks pass, model agreement with
+       the early models of 600777a (:doc:`r23_early_models`); it failed with the model alone
      - +5.1 (sign-off)
      - 0
      - +2.8
      - 0
      - 0 after the ECO's route (r22); no DRC marker in the 80 windows; LVS clean
      - 64,540
-     - :doc:`r23_clock_swap`
+     - :doc:`r23_clock_swap`, :doc:`r23_early_models`
    * - r22
      - 4c7358a (M2 rails, restored straps, tree buffers apart), from the grid on
      - whole sign-off run SIGNOFF FAIL, 26 passed, failed only on the stale pending rows of IR

@@ -9,9 +9,9 @@ arrayed by the SoC as eight abutted instances. The specification is in [doc/](do
 
 ![routed sgs, metal layers (r23)](runs/r23_layout.png)
 
-The block's recorded `signoff run` gives **SIGNOFF PASS** (r23, 28 checks passed), but the design
-is **not yet signed off as a whole**: one of the project's own checks, model agreement, misses on
-two port arcs (below). The RTL is frozen (commit 2241d7b, "Load the fill beat registers in every
+The block's recorded `signoff run` gives **SIGNOFF PASS** (r23, 28 checks passed), and every one of
+the project's own checks passes on r23, model agreement with the early Liberty models of commit
+600777a (runs/r23_early_models). The RTL is frozen (commit 2241d7b, "Load the fill beat registers in every
 cycle") and the outline is fixed at a 249.696 x 157.680 um die.
 
 The latest run, r23, is the flow from the power grid on (r22), the ECO's routed pass, and the swap
@@ -19,9 +19,10 @@ stage with its clock step (`FLOW_ECO=reroute-swap`). Sign-off meets slack in bot
 corner (setup +5.1 ps at SS, hold +2.8 ps at FF), the static drop (1.32% on VDD, 1.19% on VSS),
 the clock-pin slew (55.8 ps) and port register balance, and finds routing, LVS and DRC clean. The
 project's own checks pass on r23 (clock tree, scan shift, Vt mix, utilization, floorplan, abutted
-pair timing and DRC) except model agreement. The Liberty views keep one delay per port arc, the
-longest, so the hold of `pt_tready` lies 192.8 ps from the netlist's at SS (111.2 ps at FF), and
-that of `fill_arid[2]` 28.31 ps against 28.29; the item stands in `signoff/pending`.
+pair timing and DRC, model agreement). Each corner's Liberty model keeps the longest delay of each
+output arc and an early model beside it the shortest (`sgs_ss_min.lib`, read with
+`read_liberty -min`); with the model alone the hold of `pt_tready` lay 192.8 ps from the
+netlist's at SS.
 
 The cell rails are doubled on M2 (r22). The specification puts power on M8 and M9; the M2 rails
 are, with the M1 rails and the stacks' pads, the only supply shapes below M8. With the M1 rails
@@ -42,7 +43,7 @@ reason from a report, a review or a failing test.
 | DRC | clean | met: no judged marker in the 80 windows drawn (sign-off) | r23, b64b487 |
 | slew and capacitance | Liberty limits (320 ps slew) | met: worst 302.7 ps at SS, 285.7 ps at FF; capacitance met, sign-off | r23, b64b487 |
 | scan | eight chains, every flop | 7 x 1,446 on `clk`, 335 on `ring_clk`, ordered along the tree; `make scan-shift` passes on the final database | r23, b64b487 |
-| port budgets and pass-through (R8) | 330 ps inside west and east, 4 ns ring | abutted pair at every corner, `make pair-timing` passes: index bus setup +350.5 ps and hold +130.8 ps at SS flat (+377.4 and +177.7 ps with the views), ring +9,634.4 ps and +144.3 ps; every path of the pair flat: setup +1.8 ps at SS, hold +2.8 ps at FF | r23, b64b487 |
+| port budgets and pass-through (R8) | 330 ps inside west and east, 4 ns ring | abutted pair at every corner, `make pair-timing` passes: index bus setup +350.5 ps and hold +130.8 ps at SS flat (+377.4 and +159.4 ps with the views and early models), ring +9,634.4 ps and +144.3 ps; every path of the pair flat: setup +1.8 ps at SS, hold +2.8 ps at FF | r23, 600777a |
 | outline | 54% start, 1.6:1 | 53.6% from the frozen synthesis, 249.696 x 157.680 um die; 58.10% final (`make utilization`) | r23, b64b487; r07, 4c0b4c7 |
 | keep-out | 15 x 15 um north-east, no cells, no M1 to M4 | held by `scripts/check_floorplan.tcl` on the final database | r07, 1248c6e |
 | east and west pin match | offset and layer within one track | met, `scripts/check_floorplan.tcl` | r07, 1248c6e |
@@ -55,7 +56,7 @@ reason from a report, a review or a failing test.
 | hit window | corners within 9 cycles of acceptance | RTL assertion holds in all twelve bench runs | bench, 41da245 |
 | throughput goal | `query_cycles * lanes / 4` at most 64 | 128.00 x 2 / 4 = 64.0, sign-off goals check | r07, 1248c6e |
 | size | about 50,000 placed cells | 59,018 cells synthesized, 64,540 placed after the ECO at `LANES` = 2 | r23, b64b487 |
-| timing models | within 3% of the period at every port | missed on two holds: `pt_tready` (192.8 ps at SS, 140.7 at TT, 111.2 at FF) and `fill_arid[2]` at SS (28.31 ps); every other arc within 28.29 ps, `make model-agreement` | r23, b64b487 |
+| timing models | within 3% of the period at every port | met with the early models: every arc within 17.58 ps (`fill_rdata[35]` setup at SS), every output arc within 1.73 ps, `make model-agreement`; the model alone missed `pt_tready` hold by 192.8 ps at SS | r23, 600777a |
 | two abutted instances | DRC clean | 0 markers at the seam in a 10 um window (`make pair-drc` on the routed GDS) | r23, b64b487 |
 
 ## Use
@@ -74,7 +75,7 @@ Python 3, with the ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME/platfo
 | `make place`, `make flow-report` | synthesis, floorplan, power grid and placement, then timing and congestion reports |
 | `make scan`, `make cts`, `make groute`, `make route`, `make eco`, `make gds` | the later stages, each from the previous checkpoint (the clock tree is the quad tree of `flow/clock_tree_quad.tcl`; `FLOW_CLOCK_TREE=own` selects the tree of `flow/clock_tree.tcl`, as in r15, and `FLOW_CLOCK_TREE=stock` the stock builder's tree; the ECO is the routed pass of `flow/eco.tcl` and then the swaps of `flow/eco_swap.tcl`, `FLOW_ECO=swap` runs the swaps alone and `FLOW_ECO=reroute` the two routed passes) |
 | `make scan-shift` | shifts a pattern through every scan chain of the scanned netlist (Icarus) |
-| `make views`, `make model-agreement` | the hand-off views (Liberty for SS, TT and FF, abstract LEF, netlist, SPEF, pin order) and their agreement with the netlist |
+| `make views`, `make model-agreement` | the hand-off views (Liberty models and early models for SS, TT and FF, abstract LEF, netlist, SPEF, pin order) and their agreement with the netlist |
 | `make clock-check`, `make utilization` | clock insertion, skew and port registers at every register and SRAM clock pin; utilization against the 54% start |
 | `make pair-timing`, `make pair-drc` | two abutted copies timed at every corner, as views and flat; DRC over their seam |
 | `make signoff` | every stage to GDS, the project's own checks, and the whole `signoff run` |
