@@ -82,7 +82,9 @@ Findings
      - ``make pair-timing``: the seam paths pass at SS, TT and FF with the Liberty views and
        flat with both netlists and their parasitics (runs, r07; again on r15 and r17, runs, r17); on
        r20 every path of the pair passes flat too, setup +3.0 ps at SS and hold +2.3 ps at FF (runs, r20),
-       and on r23, setup +1.8 ps at SS and hold +2.8 ps at FF (runs, r23)
+       and on r23, setup +1.8 ps at SS and hold +2.8 ps at FF (runs, r23); with the early
+       Liberty models of 600777a the views' index bus hold at SS reads 159.4 ps against 130.8 ps
+       flat (runs, r23 early models)
    * - R9
      - At 943 ps less uncertainty, OCV, clock-to-output, setup, an 8:1 select and 120 um of wire,
        about 600 ps remain for a subtract, a 9 x 8 multiply, an add and rounding, which need
