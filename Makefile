@@ -23,11 +23,14 @@ ci-early: build/sgs/3_place.odb
 ci-floorplan: build/sgs/3_place.odb
 	openroad -exit -no_init -threads $(FLOW_THREADS) scripts/check_floorplan.tcl
 
-# whole sign-off from a clean checkout
+# whole sign-off from a clean checkout; the clock check reads the parasitics
+# that the views extract from the final database, since a routed database
+# has no global route for an estimate
 signoff: gds
 	@failed=""; \
 	for target in "scan-shift SHIFT_ODB=build/sgs/final.odb SHIFT_CHAINS=build/sgs/scan_chains_cts.txt" \
-	  four-state "vt-mix OWN_VT_MIX_ODB=build/sgs/final.odb" clock-check utilization views model-agreement \
+	  four-state "vt-mix OWN_VT_MIX_ODB=build/sgs/final.odb" views "clock-check CLOCK_CHECK_SPEF=build/sgs/views/sgs_ss.spef" \
+	  utilization model-agreement \
 	  pair-timing pair-drc; do \
 	  $(MAKE) $$target || failed="$$failed $${target%% *}"; \
 	done; \
