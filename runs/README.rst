@@ -158,6 +158,18 @@ reached.
      - not run
      - n/a
      - :doc:`r16_quad_clock_tree`
+   * - r24
+     - 32f5e08, ``make signoff`` from a clean checkout
+     - every stage to GDS, own checks, whole sign-off run SIGNOFF PASS, 28 passed; own checks
+       pass but for the clock check's parasitics and model agreement, both passed at 40cb384 and
+       600777a on its database; layout identical to r23's
+     - +5.1 (sign-off)
+     - 0
+     - +2.8
+     - 0
+     - 2 after the first route, 0 after the ECO's route; no DRC marker judged; LVS clean
+     - 64,540
+     - :doc:`r24_clean_build`
    * - r23
      - b64b487: r22's first ECO pass, then the swaps with the clock step
      - whole recorded sign-off run SIGNOFF PASS, 28 passed; own checks pass, model agreement with

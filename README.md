@@ -27,8 +27,11 @@ netlist's at SS.
 The cell rails are doubled on M2 (r22). The specification puts power on M8 and M9; the M2 rails
 are, with the M1 rails and the stacks' pads, the only supply shapes below M8. With the M1 rails
 alone, the VSS drop reached 6.39% on r20 under a cluster of clock buffers (runs/r20, r22). The
-whole `make signoff` from a clean checkout has not been run on this flow: r23 was built in stages
-(runs/r23). A weakness found before and not run: outside power-up, a frame that starts right after
+whole `make signoff` from a clean checkout of 32f5e08 (r24, runs/r24) rebuilt r23's layout
+line for line and gave SIGNOFF PASS with 28 checks; of the own checks there, the clock check
+(which had no parasitics for a routed database) and model agreement failed, and both pass at
+40cb384 and 600777a on r24's final database. A whole `make signoff` at those commits has not been
+run. A weakness found before and not run: outside power-up, a frame that starts right after
 both resets can take the base from before the ring reset (runs/r10). Later RTL changes need a
 reason from a report, a review or a failing test.
 
