@@ -161,8 +161,8 @@ reached.
    * - r24
      - 32f5e08, ``make signoff`` from a clean checkout
      - every stage to GDS, own checks, whole sign-off run SIGNOFF PASS, 28 passed; own checks
-       pass but for the clock check's parasitics and model agreement, both passed at 40cb384 and
-       600777a on its database; layout identical to r23's
+       pass but for the clock check's parasitics and model agreement; at 714d145 in the same
+       clone every own check passes and sign-off passes again; layout identical to r23's
      - +5.1 (sign-off)
      - 0
      - +2.8

@@ -84,9 +84,16 @@ Own checks
      -
 
 Commit 40cb384 makes ``make signoff`` write the views before the clock check and hand it their
-SS parasitics. Not run: a whole ``make signoff`` from a clean checkout at 40cb384 or later; the
-flow's stages are unchanged since 32f5e08, and the three checks above were run at the later
-commits on r24's final database.
+SS parasitics.
+
+Then the same clone was moved to commit 714d145 and ``make -j3 views`` and ``make signoff`` were
+run in it again (4,646 s in all). Make found every stage to GDS up to date, since no flow
+script changed after 32f5e08, and rebuilt the views and ran every own check and the whole
+``signoff run``: **every own check passes** (scan shift, four-state, Vt mix, clock check with
+the views' parasitics, utilization, model agreement, pair timing, pair DRC), sign-off gives
+**SIGNOFF PASS with 28 checks** with the same figures, and ``make signoff`` exits 0. Not run: a
+whole ``make signoff`` from an empty ``build/`` at 714d145; the stages to GDS of this one are
+those of 32f5e08, whose flow files are unchanged at 714d145.
 
 Sign-off
 --------

@@ -29,9 +29,10 @@ are, with the M1 rails and the stacks' pads, the only supply shapes below M8. Wi
 alone, the VSS drop reached 6.39% on r20 under a cluster of clock buffers (runs/r20, r22). The
 whole `make signoff` from a clean checkout of 32f5e08 (r24, runs/r24) rebuilt r23's layout
 line for line and gave SIGNOFF PASS with 28 checks; of the own checks there, the clock check
-(which had no parasitics for a routed database) and model agreement failed, and both pass at
-40cb384 and 600777a on r24's final database. A whole `make signoff` at those commits has not been
-run. A weakness found before and not run: outside power-up, a frame that starts right after
+(which had no parasitics for a routed database) and model agreement failed. In the same clone at
+714d145, `make signoff` found the stages to GDS up to date, rebuilt the views, passed every own
+check and gave SIGNOFF PASS again, exit 0. A `make signoff` from an empty `build/` at 714d145 has
+not been run; its flow files are those of 32f5e08. A weakness found before and not run: outside power-up, a frame that starts right after
 both resets can take the base from before the ring reset (runs/r10). Later RTL changes need a
 reason from a report, a review or a failing test.
 
