@@ -90,6 +90,9 @@ with it, so that no read outlives a reset.
 A main reset of one instance loses the index words inside it, and the instances east of it see a
 short load, which fails and sets ``STATUS.LOAD``. The SoC then sends the frame load again. A ring
 reset clears ``CTRL`` and ``BRICK_BASE``, so the SoC writes both again before the next frame load.
+When ``rst_n`` is released before ``ring_rst_n``, the main domain can keep the enable and base
+from before the ring reset for a few cycles, and a frame load sent in that time may take the old
+base (Concurrent requests in :doc:`interface`).
 A reset of one domain never stalls the other domain's pass-through.
 
 

@@ -554,6 +554,13 @@ Concurrent requests
      - the NoC side is reset with the block, and no beat from before the reset joins a new read
    * - index word or point presented in the first cycle after a reset ends
      - waits until its ready rises, and then transfers once
+   * - frame-start header or points waiting while both resets end, ``rst_n`` released before
+       ``ring_rst_n``
+     - until 4 ``ring_clk`` and 8 ``clk`` cycles after ``ring_rst_n`` is released, the main
+       copies of ``CTRL.enable`` and the base may still hold the values from before the ring
+       reset. A frame start in that time takes the whole old base or the whole reset base (0),
+       and which is free. Points are taken while the main copy of enable reads 1. Later frame
+       starts take the base in the ring registers
 
 To make sure that a frame start takes a new base, the SoC waits for the response of the
 ``BRICK_BASE_HI`` write and then 4 ``ring_clk`` and 8 ``clk`` cycles before it sends the
