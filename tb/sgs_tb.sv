@@ -115,6 +115,18 @@ module sgs_tb;
     end
   end
 
+  // once the main copy of CTRL.enable has followed a ring reset, no point is taken until CTRL is written
+  bit enable_cleared = 0;
+  string enable_cleared_what = "";
+  longint enable_cleared_cycle = 0;
+
+  always @(posedge clk)
+    if (enable_cleared && pt_tready) begin
+      check_failed($sformatf("pt_tready is high %0d clk cycles after the main copy of CTRL.enable had to read 0 (%s)",
+                             cycle - enable_cleared_cycle, enable_cleared_what));
+      enable_cleared = 0;
+    end
+
   // groups and expected results
 
   typedef struct {
@@ -122,10 +134,14 @@ module sgs_tb;
     bit last;
   } word_t;
 
+  // a group summed while the base of its frame was unknown keeps the result for the old base too
   typedef struct {
     logic [255:0] data;
     logic [8:0] user;
     bit group_error;
+    bit either;
+    logic [255:0] data_old;
+    logic [8:0] user_old;
   } result_t;
 
   word_t point_queue [$];
@@ -136,8 +152,11 @@ module sgs_tb;
   logic [7:0] group_tags = '0;
   bit group_tag_error = 0;
   bit group_read_error = 0;
+  bit group_read_error_old = 0;
+  bit group_either = 0;
   int group_count = 0;
   longint group_sum [CHANNELS];
+  longint group_sum_old [CHANNELS];
   longint results_seen = 0;
   longint first_result_cycle = 0;
   longint last_result_cycle = 0;
@@ -146,32 +165,66 @@ module sgs_tb;
 
   function automatic void accept_point(word_t point);
     sample_t sample;
+    sample_t sample_old;
     result_t result;
     sample = sample_point(point.data);
+    sample_old = sample;
+    if (either_base == EITHER_UNKNOWN) begin
+      base_in_use = either_old_base;
+      sample_old = sample_point(point.data);
+      base_in_use = '0;
+    end
     points_counted++;
     if (!group_open) begin
       group_open = 1;
       group_tags = point.data[63:56];
       group_tag_error = 0;
       group_read_error = 0;
+      group_read_error_old = 0;
+      group_either = 0;
       group_count = 0;
-      for (int channel = 0; channel < CHANNELS; channel++)
+      for (int channel = 0; channel < CHANNELS; channel++) begin
         group_sum[channel] = 0;
+        group_sum_old[channel] = 0;
+      end
     end else if (point.data[63:56] != group_tags) begin
       group_tag_error = 1;
     end
     group_count++;
     group_read_error |= sample.read_error;
-    for (int channel = 0; channel < CHANNELS; channel++)
+    group_read_error_old |= sample_old.read_error;
+    group_either |= either_base == EITHER_UNKNOWN;
+    for (int channel = 0; channel < CHANNELS; channel++) begin
       group_sum[channel] = wrap_sum(group_sum[channel] + sample.value[channel]);
+      group_sum_old[channel] = wrap_sum(group_sum_old[channel] + sample_old.value[channel]);
+    end
     if (point.last) begin
-      for (int channel = 0; channel < CHANNELS; channel++)
+      for (int channel = 0; channel < CHANNELS; channel++) begin
         result.data[16 * channel +: 16] = finish_sum(group_sum[channel]);
+        result.data_old[16 * channel +: 16] = finish_sum(group_sum_old[channel]);
+      end
       result.group_error = group_tag_error || group_count != 4;
       result.user = {result.group_error || group_read_error, group_tags[7:2], group_tags[1:0]};
+      result.user_old = {result.group_error || group_read_error_old, group_tags[7:2], group_tags[1:0]};
+      result.either = group_either;
       expected_results.push_back(result);
       group_open = 0;
     end
+  endfunction
+
+  // while the base is still unknown, either result will do
+  function automatic bit result_matches(result_t expected, logic [8:0] user, logic [255:0] data);
+    bit reset_match;
+    bit old_match;
+    reset_match = expected.user == user && expected.data == data;
+    old_match = expected.user_old == user && expected.data_old == data;
+    if (!expected.either)
+      return reset_match;
+    case (either_base)
+      EITHER_OLD: return old_match;
+      EITHER_RESET: return reset_match;
+      default: return reset_match || old_match;
+    endcase
   endfunction
 
   // point driver
@@ -227,7 +280,7 @@ module sgs_tb;
         int found;
         found = -1;
         foreach (expected_results[index])
-          if (found < 0 && expected_results[index].user == res_tuser && expected_results[index].data == res_tdata)
+          if (found < 0 && result_matches(expected_results[index], res_tuser, res_tdata))
             found = index;
         if (found < 0) begin
           check_failed($sformatf("result for head %0d query %0d error %0d matches no expected group: %h",
@@ -1796,9 +1849,17 @@ module sgs_tb;
     check_counters("main reset");
   endtask
 
+  function automatic logic [39:0] random_base();
+    return {8'(random_range(1, 254)), random_word()[31:10], 10'd0};
+  endfunction
+
   task automatic test_resets();
     longint forwarded;
     longint results;
+    logic [39:0] committed_base;
+    int old_base_steps = 0;
+    int reset_base_steps = 0;
+    int main_first_steps = 0;
 
     // random stimulus on every input from an unknown start, then both resets at minimum length
     bench_armed = 0;
@@ -1925,6 +1986,125 @@ module sgs_tb;
         push_box_groups(1, 0, 127, 0, 127, 0, 63);
         wait_results();
       end
+
+    // Both resets at minimum length, rst_n released at each clk edge across the ring reset, with
+    // a frame load and points waiting. The frame in that window may take the old base or 0.
+    committed_base = random_base();
+    enable_block(committed_base);
+    load_frame(0, 0);
+    push_box_groups(2, 0, 127, 0, 127, 0, 63);
+    wait_results();
+    for (int step = 0; step < 41; step++) begin
+      realtime ring_fall;
+      realtime ring_rise;
+      realtime main_fall;
+      realtime main_rise;
+      logic [39:0] next_base;
+      longint window_points;
+      longint fills;
+      bit ready_seen;
+      string what;
+      string outcome;
+      int x;
+      int y;
+      int z;
+
+      // points in one corner of 2 x 2 x 2 bricks keep the fills short
+      x = 4 * random_range(0, 30);
+      y = 4 * random_range(0, 30);
+      z = 4 * random_range(0, 14);
+      either_old_base = committed_base;
+      either_base = EITHER_ARMED;
+      ready_seen = 0;
+      @(posedge ring_clk);
+      fork
+        begin
+          @(posedge ring_clk);
+          #3.7;
+          ring_rst_n = 0;
+          ring_fall = $realtime;
+          wait_ring(4);
+          #3.7;
+          ring_rst_n = 1;
+          ring_rise = $realtime;
+        end
+        begin
+          wait_clk(8 + step);
+          #(period_ns * 0.3);
+          rst_n = 0;
+          main_fall = $realtime;
+          send_frame(0, 0);
+          push_box_groups(3, x, x + 7, y, y + 7, z, z + 7);
+          wait_clk(8);
+          #(period_ns * 0.3);
+          rst_n = 1;
+          main_rise = $realtime;
+          repeat (5) begin
+            @(posedge clk);
+            ready_seen |= idxw_ready;
+          end
+        end
+      join
+      what = $sformatf("step %0d, rst_n released %0.2f ns after ring_rst_n fell", step, main_rise - ring_fall);
+      if (main_rise <= ring_fall || main_rise >= ring_rise)
+        check_failed($sformatf("bench placed the resets out of order (%s)", what));
+      if (!ready_seen)
+        check_failed($sformatf("idxw_ready stayed low for 4 clk cycles after rst_n rose (%s)", what));
+      if (main_fall < ring_fall)
+        main_first_steps++;
+
+      wait_ring(4);
+      wait_clk(8);
+      enable_cleared_what = what;
+      enable_cleared_cycle = cycle;
+      enable_cleared = 1;
+      ring_expect(REG_CTRL, 32'd0, "CTRL after both resets");
+      ring_expect(REG_BASE_LO, 32'd0, "BRICK_BASE_LO after both resets");
+      ring_expect(REG_BASE_HI, 32'd0, "BRICK_BASE_HI after both resets");
+
+      // the SoC writes base and enable again, and waits before the next frame load
+      next_base = random_base();
+      ring_write(REG_BASE_LO, next_base[31:0]);
+      ring_write(REG_BASE_HI, {24'd0, next_base[39:32]});
+      window_points = points_counted;
+      enable_cleared = 0;
+      ring_write(REG_CTRL, 32'd1);
+      wait_ring(4);
+      wait_clk(8);
+      wait_results();
+      case (either_base)
+        EITHER_OLD: begin
+          old_base_steps++;
+          outcome = "the old base";
+        end
+        EITHER_RESET: begin
+          reset_base_steps++;
+          outcome = "base 0";
+        end
+        default: begin
+          check_failed($sformatf("no fill showed the base of the frame taken after both resets (%s)", what));
+          outcome = "no fill";
+        end
+      endcase
+      $display("reset order %s: %0d points taken before CTRL was written, frame took %s", what, window_points, outcome);
+      either_base = EITHER_NONE;
+
+      fills = fills_counted;
+      load_frame(0, 0);
+      if (base_in_use != next_base)
+        check_failed("bench model did not take the new base");
+      push_box_groups(2, x, x + 7, y, y + 7, z, z + 7);
+      wait_results();
+      if (fills_counted == fills)
+        check_failed($sformatf("no fill came from the new base (%s)", what));
+      committed_base = next_base;
+    end
+    $display("FIGURE reset_order_old_base %0d", old_base_steps);
+    $display("FIGURE reset_order_reset_base %0d", reset_base_steps);
+    $display("reset order: rst_n asserted first in %0d of 41 steps", main_first_steps);
+    if (old_base_steps == 0 || reset_base_steps == 0)
+      check_failed("the reset order sweep did not reach both outcomes");
+    check_status("after the reset order sweep");
     check_counters("resets");
   endtask
 

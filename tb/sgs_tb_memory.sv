@@ -97,6 +97,8 @@ module sgs_tb_memory
       held_ar = arvalid && !arready;
       held_araddr = araddr;
       held_arid = arid;
+      if (arvalid && arready && either_base == EITHER_UNKNOWN)
+        learn_either_base(araddr);
       if (arvalid && arready) begin
         automatic logic [39:0] offset = araddr - base_in_use;
         fills_counted++;

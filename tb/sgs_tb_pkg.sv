@@ -121,6 +121,13 @@ package sgs_tb_pkg;
   logic [39:0] base_in_use = '0;
   logic [39:0] ring_base = '0;
 
+  // A frame start while the main copy may still hold the base from before a ring reset takes
+  // that base or 0. The first fill of the frame shows which, and every later fill must agree.
+  typedef enum int {EITHER_NONE, EITHER_ARMED, EITHER_UNKNOWN, EITHER_OLD, EITHER_RESET} either_base_t;
+
+  either_base_t either_base = EITHER_NONE;
+  logic [39:0] either_old_base = '0;
+
   function automatic bit brick_in_frame(logic [15:0] number);
     bit pages [8];
     for (int page = 0; page < 8; page++)
@@ -139,6 +146,25 @@ package sgs_tb_pkg;
 
   function automatic logic [39:0] brick_address(logic [15:0] number);
     return base_in_use + {14'd0, number, 10'd0};
+  endfunction
+
+  function automatic bit brick_of_frame(logic [39:0] address, logic [39:0] base);
+    logic [39:0] offset;
+    offset = address - base;
+    return offset[9:0] == 0 && offset[39:26] == 0 && brick_in_frame(offset[25:10]);
+  endfunction
+
+  function automatic void learn_either_base(logic [39:0] address);
+    if (brick_of_frame(address, either_old_base)) begin
+      either_base = EITHER_OLD;
+      base_in_use = either_old_base;
+    end else begin
+      either_base = EITHER_RESET;
+      base_in_use = '0;
+      if (!brick_of_frame(address, '0))
+        check_failed($sformatf("first fill after both resets, at %h, is from neither the old base %h nor base 0",
+                               address, either_old_base));
+    end
   endfunction
 
   function automatic int directory_index(int bx, int by, int bz);
@@ -309,7 +335,9 @@ package sgs_tb_pkg;
           loader_fail(last);
         end else begin
           frame_starts++;
-          base_in_use = ring_base;
+          base_in_use = either_base == EITHER_ARMED ? '0 : ring_base;
+          if (either_base == EITHER_ARMED)
+            either_base = EITHER_UNKNOWN;
           loader_start = start;
           loader_count = count;
           loader_index = 0;
