@@ -158,6 +158,17 @@ reached.
      - not run
      - n/a
      - :doc:`r16_quad_clock_tree`
+   * - r25
+     - b8947dc, ``make signoff`` from a clean checkout and an empty ``build/``
+     - every stage to GDS, every own check passes, whole sign-off run SIGNOFF PASS, 29 passed
+       (lock compared); exit 0 in 11,535 s; layout identical to r23's
+     - +5.1 (sign-off)
+     - 0
+     - +2.8
+     - 0
+     - 2 after the first route, 0 after the ECO's route; no DRC marker judged; LVS clean
+     - 64,540
+     - :doc:`r25_clean_signoff`
    * - r24
      - 32f5e08, ``make signoff`` from a clean checkout
      - every stage to GDS, own checks, whole sign-off run SIGNOFF PASS, 28 passed; own checks

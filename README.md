@@ -9,59 +9,59 @@ arrayed by the SoC as eight abutted instances. The specification is in [doc/](do
 
 ![routed sgs, metal layers (r23)](runs/r23_layout.png)
 
-The block's recorded `signoff run` gives **SIGNOFF PASS** (r23, 28 checks passed), and every one of
-the project's own checks passes on r23, model agreement with the early Liberty models of commit
-600777a (runs/r23_early_models). The RTL is frozen (commit 2241d7b, "Load the fill beat registers in every
-cycle") and the outline is fixed at a 249.696 x 157.680 um die.
+The block is signed off. `make signoff` from a clean checkout of b8947dc and an empty `build/`
+(r25, runs/r25_clean_signoff) built every stage to GDS, passed every one of the project's own
+checks and gave **SIGNOFF PASS** with 29 checks, exit 0. Its layout is identical to that of r23,
+the recorded sign-off run. The RTL is frozen (commit 2241d7b, "Load the fill beat registers in
+every cycle") and the outline is fixed at a 249.696 x 157.680 um die. Later RTL changes need a
+reason from a report, a review or a failing test.
 
-The latest run, r23, is the flow from the power grid on (r22), the ECO's routed pass, and the swap
-stage with its clock step (`FLOW_ECO=reroute-swap`). Sign-off meets slack in both modes at every
+The layout is the flow from the power grid on (r22), the ECO's routed pass, and the swap stage
+with its clock step (`FLOW_ECO=reroute-swap`, r23). Sign-off meets slack in both modes at every
 corner (setup +5.1 ps at SS, hold +2.8 ps at FF), the static drop (1.32% on VDD, 1.19% on VSS),
-the clock-pin slew (55.8 ps) and port register balance, and finds routing, LVS and DRC clean. The
-project's own checks pass on r23 (clock tree, scan shift, Vt mix, utilization, floorplan, abutted
-pair timing and DRC, model agreement). Each corner's Liberty model keeps the longest delay of each
-output arc and an early model beside it the shortest (`sgs_ss_min.lib`, read with
-`read_liberty -min`); with the model alone the hold of `pt_tready` lay 192.8 ps from the
-netlist's at SS.
+the clock-pin slew (55.8 ps) and port register balance, and finds routing, LVS and DRC clean.
+The own checks cover the clock tree, scan shift, four-state reset, Vt mix, utilization,
+floorplan, abutted pair timing and DRC, and model agreement. Each corner's Liberty model keeps
+the longest delay of each output arc and an early model beside it the shortest
+(`sgs_ss_min.lib`, read with `read_liberty -min`). With the model alone the hold of `pt_tready`
+lay 192.8 ps from the netlist's at SS (runs/r23_early_models).
 
 The cell rails are doubled on M2 (r22). The specification puts power on M8 and M9; the M2 rails
 are, with the M1 rails and the stacks' pads, the only supply shapes below M8. With the M1 rails
-alone, the VSS drop reached 6.39% on r20 under a cluster of clock buffers (runs/r20, r22). The
-whole `make signoff` from a clean checkout of 32f5e08 (r24, runs/r24) rebuilt r23's layout
-line for line and gave SIGNOFF PASS with 28 checks; of the own checks there, the clock check
-(which had no parasitics for a routed database) and model agreement failed. In the same clone at
-714d145, `make signoff` found the stages to GDS up to date, rebuilt the views, passed every own
-check and gave SIGNOFF PASS again, exit 0. A `make signoff` from an empty `build/` at 714d145 has
-not been run; its flow files are those of 32f5e08. A weakness found before and not run: outside power-up, a frame that starts right after
-both resets can take the base from before the ring reset (runs/r10). Later RTL changes need a
-reason from a report, a review or a failing test.
+alone, the VSS drop reached 6.39% on r20 under a cluster of clock buffers (runs/r20, r22).
+
+When `rst_n` is released before `ring_rst_n`, a frame load waiting at the ports may take the base
+from before the ring reset. The interface now states this outcome (Concurrent requests), and the
+`resets` bench run sweeps it since commit 289bd99, passing on RTL and on both netlists of r23
+(17 of 41 steps took the old base, 24 base 0). The RTL's assertions can fire before the first
+reset from random initial values (tb/runs.rst), and the RTL is left as it is.
 
 ## Targets and results
 
 | target (SS, 0.63 V, 100 C) | specification | result | run, commit |
 |---|---|---|---|
-| main clock setup | 943 ps | met: +5.1 ps at SS (`fill_arready` to `u_fill.state_q[13]`), +96.0 ps at TT, +133.1 ps at FF, sign-off, both modes | r23, b64b487 |
-| hold | 8 ps uncertainty, every corner | met: +2.8 ps at FF (leaf SRAM write data), +7.1 ps at TT, +9.3 ps at SS, sign-off | r23, b64b487 |
-| clock tree | insertion 350 ps, skew 80 ps, port registers within 40 ps of the mean | quad tree: clk 282.9 to 345.6 ps at SS on sign-off's extracted layout, skew 62.7 ps, port registers within 32.5 ps of the mean, all met (`make clock-check`); sign-off: clock-pin slew 55.8 ps at TT (at most 60), port registers within 31.7 ps at SS; r22 read 350.3 ps before the swap stage's clock step | r23, b64b487; r22, 4c7358a |
-| routing | no violation | met: 0 after the ECO's route, sign-off routing and LVS pass; r22's first route left 2 M3 shorts to the supply at stacks, which the ECO's route cleared | r23, b64b487; r22, 4c7358a |
-| DRC | clean | met: no judged marker in the 80 windows drawn (sign-off) | r23, b64b487 |
-| slew and capacitance | Liberty limits (320 ps slew) | met: worst 302.7 ps at SS, 285.7 ps at FF; capacitance met, sign-off | r23, b64b487 |
-| scan | eight chains, every flop | 7 x 1,446 on `clk`, 335 on `ring_clk`, ordered along the tree; `make scan-shift` passes on the final database | r23, b64b487 |
-| port budgets and pass-through (R8) | 330 ps inside west and east, 4 ns ring | abutted pair at every corner, `make pair-timing` passes: index bus setup +350.5 ps and hold +130.8 ps at SS flat (+377.4 and +159.4 ps with the views and early models), ring +9,634.4 ps and +144.3 ps; every path of the pair flat: setup +1.8 ps at SS, hold +2.8 ps at FF | r23, 600777a |
-| outline | 54% start, 1.6:1 | 53.6% from the frozen synthesis, 249.696 x 157.680 um die; 58.10% final (`make utilization`) | r23, b64b487; r07, 4c0b4c7 |
+| main clock setup | 943 ps | met: +5.1 ps at SS (`fill_arready` to `u_fill.state_q[13]`), +96.0 ps at TT, +133.1 ps at FF, sign-off, both modes | r23, b64b487; r25, b8947dc |
+| hold | 8 ps uncertainty, every corner | met: +2.8 ps at FF (leaf SRAM write data), +7.1 ps at TT, +9.3 ps at SS, sign-off | r23, b64b487; r25, b8947dc |
+| clock tree | insertion 350 ps, skew 80 ps, port registers within 40 ps of the mean | quad tree: clk 282.9 to 345.6 ps at SS on sign-off's extracted layout, skew 62.7 ps, port registers within 32.5 ps of the mean, all met (`make clock-check`); sign-off: clock-pin slew 55.8 ps at TT (at most 60), port registers within 31.7 ps at SS; r22 read 350.3 ps before the swap stage's clock step | r23, b64b487; r25, b8947dc; r22, 4c7358a |
+| routing | no violation | met: 0 after the ECO's route, sign-off routing and LVS pass; r22's first route left 2 M3 shorts to the supply at stacks, which the ECO's route cleared | r23, b64b487; r25, b8947dc; r22, 4c7358a |
+| DRC | clean | met: no judged marker in the 80 windows drawn (sign-off) | r23, b64b487; r25, b8947dc |
+| slew and capacitance | Liberty limits (320 ps slew) | met: worst 302.7 ps at SS, 285.7 ps at FF; capacitance met, sign-off | r23, b64b487; r25, b8947dc |
+| scan | eight chains, every flop | 7 x 1,446 on `clk`, 335 on `ring_clk`, ordered along the tree; `make scan-shift` passes on the final database | r23, b64b487; r25, b8947dc |
+| port budgets and pass-through (R8) | 330 ps inside west and east, 4 ns ring | abutted pair at every corner, `make pair-timing` passes: index bus setup +350.5 ps and hold +130.8 ps at SS flat (+377.4 and +159.4 ps with the views and early models), ring +9,634.4 ps and +144.3 ps; every path of the pair flat: setup +1.8 ps at SS, hold +2.8 ps at FF | r23, 600777a; r25, b8947dc |
+| outline | 54% start, 1.6:1 | 53.6% from the frozen synthesis, 249.696 x 157.680 um die; 58.10% final (`make utilization`) | r23, b64b487; r25, b8947dc; r07, 4c0b4c7 |
 | keep-out | 15 x 15 um north-east, no cells, no M1 to M4 | held by `scripts/check_floorplan.tcl` on the final database | r07, 1248c6e |
 | east and west pin match | offset and layer within one track | met, `scripts/check_floorplan.tcl` | r07, 1248c6e |
-| layers | signals M1 to M7, supply M8 and M9 | signals M2 to M7; supply straps on M8 and M9; the cell rails on M1, each doubled by an M2 rail (the only supply on M2 besides the stacks' pads) | r23, b64b487; r22, 4c7358a |
-| static IR drop | 3% per rail | met: VDD 1.32%, VSS 1.19%, sign-off; r20 read 6.39% on VSS with the M1 rails alone | r23, b64b487; r20, c28a50f |
-| SLVT share | at most 25% of cells | 1.76% of 64,540 cells, `make vt-mix` | r23, b64b487 |
+| layers | signals M1 to M7, supply M8 and M9 | signals M2 to M7; supply straps on M8 and M9; the cell rails on M1, each doubled by an M2 rail (the only supply on M2 besides the stacks' pads) | r23, b64b487; r25, b8947dc; r22, 4c7358a |
+| static IR drop | 3% per rail | met: VDD 1.32%, VSS 1.19%, sign-off; r20 read 6.39% on VSS with the M1 rails alone | r23, b64b487; r25, b8947dc; r20, c28a50f |
+| SLVT share | at most 25% of cells | 1.76% of 64,540 cells, `make vt-mix` | r23, b64b487; r25, b8947dc |
 | unknown control outputs after reset | none | none in `make four-state` | 6c37292 |
 | bench coverage | 90% of lines and branches | 99.7% of lines, 99.2% of branches | d313b62 |
 | mutants | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 (default draw); 27 of 30, 19 of 20 (`--seed 2`) | d313b62 |
 | hit window | corners within 9 cycles of acceptance | RTL assertion holds in all twelve bench runs | bench, 41da245 |
 | throughput goal | `query_cycles * lanes / 4` at most 64 | 128.00 x 2 / 4 = 64.0, sign-off goals check | r07, 1248c6e |
-| size | about 50,000 placed cells | 59,018 cells synthesized, 64,540 placed after the ECO at `LANES` = 2 | r23, b64b487 |
-| timing models | within 3% of the period at every port | met with the early models: every arc within 17.58 ps (`fill_rdata[35]` setup at SS), every output arc within 1.73 ps, `make model-agreement`; the model alone missed `pt_tready` hold by 192.8 ps at SS | r23, 600777a |
-| two abutted instances | DRC clean | 0 markers at the seam in a 10 um window (`make pair-drc` on the routed GDS) | r23, b64b487 |
+| size | about 50,000 placed cells | 59,018 cells synthesized, 64,540 placed after the ECO at `LANES` = 2 | r23, b64b487; r25, b8947dc |
+| timing models | within 3% of the period at every port | met with the early models: every arc within 17.58 ps (`fill_rdata[35]` setup at SS), every output arc within 1.73 ps, `make model-agreement`; the model alone missed `pt_tready` hold by 192.8 ps at SS | r23, 600777a; r25, b8947dc |
+| two abutted instances | DRC clean | 0 markers at the seam in a 10 um window (`make pair-drc` on the routed GDS) | r23, b64b487; r25, b8947dc |
 
 ## Use
 
