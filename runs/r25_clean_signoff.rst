@@ -123,5 +123,5 @@ recorded with ``--record``, so ``runs/signoff.csv`` remains r23's record.
 The bench in this clone is that of b8947dc. The reset-order phase of ``+test=resets`` (commit
 289bd99) came later and was run by ``signoff run --only bench,gatesim,coverage`` on r23's
 database in the working clone, where every item passed (bench 16, gatesim 24, coverage 3) with
-17 of the 41 steps taking the old base and 24 base 0. The mutants check has not been run with
-that phase.
+17 of the 41 steps taking the old base and 24 base 0. ``signoff run --only mutants`` at 8e8e8b2
+passed as well (100%, 90% in control), with the same two survivors as before.
