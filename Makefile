@@ -15,7 +15,7 @@ test: ci
 ci: ci-function four-state ci-flow ci-early ci-floorplan vt-mix
 
 ci-function:
-	$(SIGNOFF) run signoff/sgs.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
+	$(SIGNOFF) run signoff/sgs.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants,record --out build/signoff/ci-function
 
 ci-early: build/sgs/3_place.odb
 	$(SIGNOFF) run signoff/sgs.toml -j $(SIGNOFF_JOBS) --early build/sgs/3_place.odb --out build/signoff/ci-early

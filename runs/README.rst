@@ -158,6 +158,17 @@ reached.
      - not run
      - n/a
      - :doc:`r16_quad_clock_tree`
+   * - r26
+     - 0d587fc's files on r23's build folder: ``signoff run --release``, ``--record``, ``--release``
+     - the first release run SIGNOFF FAIL on ``record`` (two bench figures unrecorded since
+       289bd99); recorded run SIGNOFF PASS, 28 passed; release run SIGNOFF PASS, 29 passed
+     - +5.1 (sign-off)
+     - 0
+     - +2.8
+     - 0
+     - no DRC marker judged; LVS clean
+     - 64,540
+     - :doc:`r26_record`
    * - r25
      - b8947dc, ``make signoff`` from a clean checkout and an empty ``build/``
      - every stage to GDS, every own check passes, whole sign-off run SIGNOFF PASS, 29 passed

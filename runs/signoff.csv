@@ -1,6 +1,8 @@
 name,figure,value
 sgs,bench_lanes,2
 sgs,bench_query_cycles,128
+sgs,bench_reset_order_old_base,17
+sgs,bench_reset_order_reset_base,24
 sgs,bench_workload_end_ns,10295.7
 sgs,bench_workload_start_ns,2538.1
 sgs,cell_area_um2,9078.02

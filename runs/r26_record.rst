@@ -1,0 +1,57 @@
+The record after the reset-order phase, and the release bars
+=============================================================
+
+r26 is three ``signoff run`` sessions on r23's build folder (the routed database that r25 rebuilt
+byte for byte, :doc:`r25_clean_signoff`), with the committed files of 0d587fc, 8 jobs each.
+
+A first run with ``--release`` ended **SIGNOFF FAIL**, 28 checks passed, failed: ``record``:
+
+.. code-block:: text
+
+   FAIL  record       19 of 20 items passed, 0 s
+           fail listed: 2 figures are not in runs/signoff.csv (--record writes them):
+           bench_reset_order_old_base, bench_reset_order_reset_base
+   SIGNOFF FAIL sgs (not signed off): 28 passed; failed: record; not applicable: frozen,
+   antenna, rebuilt, levels, faults
+
+The ``resets`` bench run prints two figures since commit 289bd99 (the steps that took the old
+base and those that took base 0), and ``runs/signoff.csv`` was r23's record, written before them.
+A whole ``signoff run`` at 289bd99 to 0d587fc would therefore have failed the same way; r25's
+SIGNOFF PASS was at b8947dc, before the new figures. CI did not see it, since its ``signoff run
+--only`` left ``record`` out. The CI run now includes ``record``: with ``--only
+design,bench,record`` the check compared the bench's six figures and passed 7 of 7 items.
+
+The second run, ``signoff run signoff/sgs.toml --record -j 8``, gave **SIGNOFF PASS**, 28 passed;
+not applicable: frozen, antenna, rebuilt, levels, faults, record (written, not compared). It
+added the two figures to ``runs/signoff.csv`` (17 and 24); every other figure is r23's value
+again. The third run, ``signoff run signoff/sgs.toml --release -j 8`` against that record, gave
+**SIGNOFF PASS** with 29 checks, ``record`` among them (22 of 22 items), lock compared:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  slack        36 of 36 items passed, 412 s
+   PASS  drc          3 of 3 items passed, 1445 s
+   PASS  mutants      2 of 2 items passed, 1570 s
+   PASS  clocks       16 of 16 items passed, 1860 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS sgs: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - r26 (recorded run)
+   * - setup slack at SS (mode ``func``)
+     - +5.1 ps, ``fill_arready`` to ``u_mem.u_fill.state_q[13]``
+   * - hold slack (worst corner, FF)
+     - +2.8 ps
+   * - coverage
+     - 99.75% of lines (795 of 797), 99.20% of branches (373 of 376)
+   * - mutants
+     - 100%, 90% in control; survivors 94 (``u_counter_crossing.hold_load``) and 95
+       (``u_index_loader.load_error``), as before (tb/runs.rst)
+   * - reset-order steps
+     - 17 of 41 took the old base, 24 base 0
+   * - power of the workload run
+     - 66.69 mW

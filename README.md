@@ -11,9 +11,12 @@ arrayed by the SoC as eight abutted instances. The specification is in [doc/](do
 
 The block is signed off. `make signoff` from a clean checkout of b8947dc and an empty `build/`
 (r25, runs/r25_clean_signoff) built every stage to GDS, passed every one of the project's own
-checks and gave **SIGNOFF PASS** with 29 checks, exit 0. Its layout is identical to that of r23,
-the recorded sign-off run. The RTL is frozen (commit 2241d7b, "Load the fill beat registers in
-every cycle") and the outline is fixed at a 249.696 x 157.680 um die. Later RTL changes need a
+checks and gave **SIGNOFF PASS** with 29 checks, exit 0. Its layout is identical to that of r23.
+On that layout, with the files of 0d587fc, `signoff run --release` gave **SIGNOFF PASS** with 29
+checks after `runs/signoff.csv` was recorded again (r26, runs/r26_record): the bench's two
+reset-order figures, new since 289bd99, had been missing from the record, which failed the
+`record` check in a first release run; CI now runs that check on the bench's figures.
+The RTL is frozen (commit 2241d7b, "Load the fill beat registers in every cycle") and the outline is fixed at a 249.696 x 157.680 um die. Later RTL changes need a
 reason from a report, a review or a failing test.
 
 The layout is the flow from the power grid on (r22), the ECO's routed pass, and the swap stage
@@ -72,7 +75,7 @@ Python 3, with the ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME/platfo
 
 | command | what it does |
 |---|---|
-| `make test` | the CI checks: `signoff run --only lock,design,bench,coverage,mutants`, the four-state reset simulation, the flow through placement, `signoff run --early` on the placed database, the floorplan check and the Vt-mix check |
+| `make test` | the CI checks: `signoff run --only lock,design,bench,coverage,mutants,record` (the bench's figures against `runs/signoff.csv`), the four-state reset simulation, the flow through placement, `signoff run --early` on the placed database, the floorplan check and the Vt-mix check |
 | `make four-state`, `make vt-mix` | the four-state reset simulation in Icarus (on the RTL as Yosys elaborates it) and the SLVT share of placed cells |
 | `make bench-local` | the twelve bench runs in Verilator, outside signoff |
 | `make model` | the two Murphi models of the cache protocol (outside CI, about four minutes) |
