@@ -16,8 +16,9 @@ On that layout, with the files of 0d587fc, `signoff run --release` gave **SIGNOF
 checks after `runs/signoff.csv` was recorded again (r26, runs/r26_record): the bench's two
 reset-order figures, new since 289bd99, had been missing from the record, which failed the
 `record` check in a first release run; CI now runs that check on the bench's figures.
-The RTL is frozen (commit 2241d7b, "Load the fill beat registers in every cycle") and the outline is fixed at a 249.696 x 157.680 um die. Later RTL changes need a
-reason from a report, a review or a failing test.
+The RTL is frozen (commit 2241d7b, "Load the fill beat registers in every cycle") and the
+outline is fixed at a 249.696 x 157.680 um die. Later RTL changes need a reason from a report, a
+review or a failing test.
 
 The layout is the flow from the power grid on (r22), the ECO's routed pass, and the swap stage
 with its clock step (`FLOW_ECO=reroute-swap`, r23). Sign-off meets slack in both modes at every
