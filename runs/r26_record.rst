@@ -55,3 +55,47 @@ again. The third run, ``signoff run signoff/sgs.toml --release -j 8`` against th
      - 17 of 41 took the old base, 24 base 0
    * - power of the workload run
      - 66.69 mW
+
+The project's own checks on bad inputs
+--------------------------------------
+
+Each own check run by ``make signoff`` has been seen to fail on a bad input. The first three rows
+were run in this record, with the generators committed in ``tests/cases/``; the rest were run
+when the check was added, in the commit named.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - bad input
+     - where
+   * - ``make vt-mix``
+     - r23's final database with 20,000 LVT cells swapped to SLVT: ``FAIL, SLVT is 32.75% of
+       64540 cells, above 25%``
+     - this record, ``tests/cases/vt_mix_bad.tcl``
+   * - floorplan check, west and east pin match
+     - the placed database with ``idxe_valid`` two M4 tracks (0.096 um) from ``idxw_valid``:
+       ``differ by 0.096 um in offset``; on M6: ``lie on different layers``
+     - this record, ``tests/cases/floorplan_bad.tcl``
+   * - floorplan check, keep-out
+     - the same copies with one cell moved into the north-east keep-out: ``lies in the keep-out``
+     - this record, ``tests/cases/floorplan_bad.tcl``
+   * - floorplan check, supply rails
+     - the r08 grid (624 rail ends far from their stack); one extra 5 um M2 strap of VDD
+     - ec8a1d5, 6187075
+   * - ``make scan-shift``
+     - a rewired scan input; a reordered chain list
+     - a576ddb
+   * - ``make four-state``
+     - a copy of the RTL with the ``fill_arvalid`` reset removed
+     - 6c37292
+   * - ``make clock-check``, ``make utilization``
+     - a missing file, a broken SPEF or statistics file, a moved clock buffer, a moved clock pin
+     - 459e0b0
+   * - ``make pair-timing``, ``make pair-drc``
+     - a slowed arc, a buffered seam net, a resistive SPEF, a missing input, M4 stubs short of
+       the edge
+     - 85b05c9
+   * - ``make model-agreement``
+     - a scaled arc, a removed arc, a missing view; each early model replaced by the model
+     - e4f929a, runs/r23_early_models
