@@ -56,6 +56,18 @@ again. The third run, ``signoff run signoff/sgs.toml --release -j 8`` against th
    * - power of the workload run
      - 66.69 mW
 
+DRC in further windows
+----------------------
+
+Sign-off's DRC runs the kit's deck on 80 of the die's 400 windows, drawn anew by ``--seed``. On
+the same layout, ``signoff run signoff/sgs.toml --only drc --seed N -j 3`` for N = 2 to 25, each
+with its own ``--out``, passed every time: 0 judged markers in each draw's 80 windows, 0 wires
+and 0 cells missing between GDS and database (each run 1,092 to 1,180 s, five at a time). With the
+release run's draw these are 25 draws. Counted by the extent of the shapes in each draw's window
+files (a count made once for this record, not a committed check), they cover 297 distinct windows
+of the 400: 205 after the first five draws, 257 after twelve, so the draws favour some windows and
+the last 103 were not judged.
+
 The project's own checks on bad inputs
 --------------------------------------
 

@@ -48,7 +48,7 @@ reset from random initial values (tb/runs.rst), and the RTL is left as it is.
 | hold | 8 ps uncertainty, every corner | met: +2.8 ps at FF (leaf SRAM write data), +7.1 ps at TT, +9.3 ps at SS, sign-off | r23, b64b487; r25, b8947dc |
 | clock tree | insertion 350 ps, skew 80 ps, port registers within 40 ps of the mean | quad tree: clk 282.9 to 345.6 ps at SS on sign-off's extracted layout, skew 62.7 ps, port registers within 32.5 ps of the mean, all met (`make clock-check`); sign-off: clock-pin slew 55.8 ps at TT (at most 60), port registers within 31.7 ps at SS; r22 read 350.3 ps before the swap stage's clock step | r23, b64b487; r25, b8947dc; r22, 4c7358a |
 | routing | no violation | met: 0 after the ECO's route, sign-off routing and LVS pass; r22's first route left 2 M3 shorts to the supply at stacks, which the ECO's route cleared | r23, b64b487; r25, b8947dc; r22, 4c7358a |
-| DRC | clean | met: no judged marker in the 80 windows drawn (sign-off) | r23, b64b487; r25, b8947dc |
+| DRC | clean | met: no judged marker in the 80 windows drawn (sign-off); 24 more draws (`--seed` 2 to 25) clean too, 297 of the 400 windows judged in all, 103 never drawn | r23, b64b487; r25, b8947dc; r26, 39ef898 |
 | slew and capacitance | Liberty limits (320 ps slew) | met: worst 302.7 ps at SS, 285.7 ps at FF; capacitance met, sign-off | r23, b64b487; r25, b8947dc |
 | scan | eight chains, every flop | 7 x 1,446 on `clk`, 335 on `ring_clk`, ordered along the tree; `make scan-shift` passes on the final database | r23, b64b487; r25, b8947dc |
 | port budgets and pass-through (R8) | 330 ps inside west and east, 4 ns ring | abutted pair at every corner, `make pair-timing` passes: index bus setup +350.5 ps and hold +130.8 ps at SS flat (+377.4 and +159.4 ps with the views and early models), ring +9,634.4 ps and +144.3 ps; every path of the pair flat: setup +1.8 ps at SS, hold +2.8 ps at FF | r23, 600777a; r25, b8947dc |
