@@ -166,7 +166,7 @@ reached.
      - 0
      - +2.8
      - 0
-     - no DRC marker judged; LVS clean
+     - no DRC marker judged in 25 draws of windows (297 of 400 windows); LVS clean
      - 64,540
      - :doc:`r26_record`
    * - r25
