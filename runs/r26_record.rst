@@ -1,8 +1,9 @@
 The record after the reset-order phase, and the release bars
 =============================================================
 
-r26 is three whole ``signoff run`` sessions and 24 runs of its DRC on r23's build folder (the routed database that r25 rebuilt
-byte for byte, :doc:`r25_clean_signoff`), with the committed files of 0d587fc (the DRC runs at 39ef898), 8 jobs each for the whole runs.
+r26 is three whole ``signoff run`` sessions and 24 runs of its DRC on r23's build folder (the
+routed database that r25 rebuilt byte for byte, :doc:`r25_clean_signoff`), with the committed
+files of 0d587fc (the DRC runs at 39ef898), 8 jobs each for the whole runs.
 
 A first run with ``--release`` ended **SIGNOFF FAIL**, 28 checks passed, failed: ``record``:
 
