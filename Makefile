@@ -12,7 +12,7 @@ all: place
 # checks that run on every landing
 test: ci
 
-ci: ci-function four-state ci-flow ci-early ci-floorplan vt-mix
+ci: ci-function four-state ci-flow ci-early ci-floorplan vt-mix reset-outputs
 
 ci-function:
 	$(SIGNOFF) run signoff/sgs.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants,record --out build/signoff/ci-function
@@ -29,7 +29,7 @@ ci-floorplan: build/sgs/3_place.odb
 signoff: gds
 	@failed=""; \
 	for target in "scan-shift SHIFT_ODB=build/sgs/final.odb SHIFT_CHAINS=build/sgs/scan_chains_cts.txt" \
-	  four-state "vt-mix OWN_VT_MIX_ODB=build/sgs/final.odb" views "clock-check CLOCK_CHECK_SPEF=build/sgs/views/sgs_ss.spef" \
+	  four-state reset-outputs "vt-mix OWN_VT_MIX_ODB=build/sgs/final.odb" views "clock-check CLOCK_CHECK_SPEF=build/sgs/views/sgs_ss.spef" \
 	  utilization model-agreement \
 	  pair-timing pair-drc; do \
 	  $(MAKE) $$target || failed="$$failed $${target%% *}"; \

@@ -28,7 +28,7 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 
 # the resets are asynchronous at the pins, where they feed the reset
-# synchronizers and the gates that force the valid and ready outputs low
+# synchronizers and the gates that force the fill port's valid and ready low
 set_max_delay 943 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 

@@ -70,10 +70,11 @@ set_max_delay 943 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clo
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 
-# the resets are asynchronous at the pins of both copies, where they feed the
-# reset synchronizers and the gates that force the valid and ready outputs low
-set_max_delay 943 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
-set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
+# each copy has its own main reset, and the resets are asynchronous at the
+# pins, where they feed the reset synchronizers and the gates that force the
+# fill port's valid and ready low
+set_max_delay 943 -ignore_clock_latency -from [get_ports {west_rst_n east_rst_n ring_rst_n}]
+set_false_path -hold -from [get_ports {west_rst_n east_rst_n ring_rst_n}]
 
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay

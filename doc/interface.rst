@@ -288,11 +288,13 @@ given. Widths and budgets hold for every value of ``LANES``.
 The SDC states 585 ps on the west and east ports rather than 330 ps, so that each copy keeps to
 330 ps inside and an abutted pair fits the period (see Port budgets in :doc:`specification`).
 
-Every valid and ready output of the main domain (``pt_tready``, ``res_tvalid``,
-``fill_arvalid``, ``fill_rready``, ``idxw_ready``, ``idxe_valid``) is low while ``rst_n`` is low
-and until the internal reset has released. ``ringe_valid`` comes from a register alone and is low
-from the third ``ring_clk`` edge after ``ring_rst_n`` falls until the internal ring reset has
-released. A gate from the pin would give a path that no bound of one ``clk`` period can cover
+``fill_arvalid`` and ``fill_rready`` are forced low by ``rst_n`` itself, the fill port's ARESETn,
+and stay low until the internal reset has released. The other valid and ready outputs of the main
+domain (``pt_tready``, ``res_tvalid``, ``idxw_ready``, ``idxe_valid``) face partners on other
+resets, so they change only at ``clk`` edges. They are low from the second ``clk`` edge after
+``rst_n`` falls, the edge from which the internal reset acts, until it has released.
+``ringe_valid`` comes from a register alone and is low from the third ``ring_clk`` edge after
+``ring_rst_n`` falls until the internal ring reset has released. A gate from the pin would give a path that no bound of one ``clk`` period can cover
 against the ring port's 4 ns budget, and a ring frame is no handshake.
 Data outputs carry no meaning while their valid is low.
 
@@ -304,10 +306,11 @@ Point stream
 
 ``pt_tready`` does not depend on ``pt_tvalid``. It is low:
 
-- in reset, and after it until the main copy of ``CTRL.enable`` reads 1
+- from the second ``clk`` edge after ``rst_n`` falls, and after the reset until the main copy of
+  ``CTRL.enable`` reads 1
 - while the main copy of ``CTRL.enable`` is 0
-- from the cycle in which a frame-start header reaches the index loader, whether it waits or
-  not, until the frame-end word has been taken or the load has failed
+- from the cycle after the one in which a frame-start header reaches the head of the index input
+  buffer, whether it waits or not, until the frame-end word has been taken or the load has failed
 - when the next point would open a group and none of the eight accumulators is free
 - when no miss-queue reservation is free
 - when a point accepted in this cycle could miss the hit window for a reason other than a fill

@@ -425,8 +425,9 @@ reset. Either reset may be asserted at any time, alone or with the other.
      - leaf SRAM contents, brick SRAM contents (unused until refilled), ring registers
      - main domain, base in use, main counters
    * - ports during reset
-     - ``pt_tready``, ``res_tvalid``, ``fill_arvalid``, ``fill_rready``, ``idxw_ready`` and
-       ``idxe_valid`` low, forced by ``rst_n`` itself and held low until the internal reset has
+     - ``fill_arvalid`` and ``fill_rready`` low, forced by ``rst_n`` itself. ``pt_tready``,
+       ``res_tvalid``, ``idxw_ready`` and ``idxe_valid`` low from the second ``clk`` edge after
+       ``rst_n`` falls, forced by a register. All are held low until the internal reset has
        released. Ring ports are unaffected.
      - ``ringe_valid`` low from the third ``ring_clk`` edge after the pin falls, ``ringw_``
        frames ignored. Main ports are unaffected.

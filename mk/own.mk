@@ -7,7 +7,7 @@ OWN_BENCH := tests/four_state.sv
 OWN_TIMEOUT := 120
 OWN_VT_MIX_ODB ?= build/sgs/3_place.odb
 
-.PHONY: four-state vt-mix
+.PHONY: four-state vt-mix reset-outputs
 
 # icarus rejects the edge-sensitive path in the fakeram specify blocks, which
 # carry only zero delays and placeholder checks, so the block is dropped
@@ -47,3 +47,12 @@ vt-mix: $(OWN_VT_MIX_ODB)
 	code=$$?; \
 	grep -E '^(SLVT|LVT|RVT|check_vt_mix)' $(OWN_DIR)/vt_mix.log; \
 	if [ $$code -ne 0 ] || ! tail -n 1 $(OWN_DIR)/vt_mix.log | grep -q '^check_vt_mix: PASS'; then exit 1; fi
+
+OWN_RESET_NETLIST ?= build/sgs/synth.v
+
+reset-outputs: $(OWN_RESET_NETLIST)
+	@mkdir -p $(OWN_DIR)
+	@OWN_RESET_NETLIST=$(OWN_RESET_NETLIST) sta -no_init -no_splash -exit scripts/check_reset_outputs.tcl > $(OWN_DIR)/reset_outputs.log 2>&1; \
+	code=$$?; \
+	grep -E '^([a-z_]+ +[0-9]+ startpoints|check_reset_outputs)' $(OWN_DIR)/reset_outputs.log; \
+	if [ $$code -ne 0 ] || ! tail -n 1 $(OWN_DIR)/reset_outputs.log | grep -q '^check_reset_outputs: PASS'; then exit 1; fi

@@ -22,7 +22,7 @@ pair-timing: $(PAIR_VIEW_FILES) tests/cases/sgs_pair.v constraints/sgs_pair.sdc 
 	    PAIR_CORNER=$$corner PAIR_RUN=$$run PAIR_VIEWS=$(PAIR_VIEWS) PAIR_WORK=$(PAIR_DIR) \
 	      sta -no_init -no_splash -threads $(PAIR_THREADS) -exit scripts/pair_timing.tcl > $$log 2>&1; \
 	    code=$$?; \
-	    grep -E '^(pair_timing .*(setup|faults|parasitics)|Error)' $$log; \
+	    grep -E '^(pair_timing .*(setup|faults|parasitics|reset paths)|Error)' $$log; \
 	    if grep -qE '$(PAIR_UNMATCHED)' $$log; then \
 	      echo "pair_timing $$corner $$run: a constraint matches nothing"; \
 	      failed=1; \

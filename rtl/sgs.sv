@@ -44,6 +44,7 @@ module sgs #(
 );
 
   logic               rst;
+  logic               main_released;
   logic               ring_rst;
 
   logic               pt_tready_core;
@@ -121,13 +122,15 @@ module sgs #(
   sgs_reset_sync u_main_reset (
     .clk(clk),
     .rst_n(rst_n),
-    .rst(rst)
+    .rst(rst),
+    .released(main_released)
   );
 
   sgs_reset_sync u_ring_reset (
     .clk(ring_clk),
     .rst_n(ring_rst_n),
-    .rst(ring_rst)
+    .rst(ring_rst),
+    .released()
   );
 
   // index load pass-through
@@ -339,14 +342,16 @@ module sgs #(
     .fills(fills)
   );
 
-  // Valid and ready outputs are gated by the reset pins themselves, so that they fall
-  // at once and not two edges later with the synchronized reset.
-  assign pt_tready = pt_tready_core & rst_n;
-  assign res_tvalid = res_tvalid_core & rst_n;
+  // port gates
+  // The fill port shares rst_n with its NoC side as ARESETn, so its valid and ready fall with
+  // the pin. The other handshake partners run on their own resets, so their outputs fall only
+  // at a clk edge, from the same edge as the internal reset.
   assign fill_arvalid = fill_arvalid_core & rst_n;
   assign fill_rready = fill_rready_core & rst_n;
-  assign idxw_ready = idxw_ready_core & rst_n;
-  assign idxe_valid = idxe_valid_core & rst_n;
+  assign pt_tready = pt_tready_core & main_released;
+  assign res_tvalid = res_tvalid_core & main_released;
+  assign idxw_ready = idxw_ready_core & main_released;
+  assign idxe_valid = idxe_valid_core & main_released;
 
   // chains are stitched after synthesis
   assign scan_out = 8'd0;

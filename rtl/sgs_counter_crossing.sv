@@ -24,6 +24,7 @@ module sgs_counter_crossing (
   logic              request_synced;
   logic              acknowledge;
   logic              capture;
+  logic              stale;
   logic              copy_clk;
   logic [3:0][31:0]  snapshot;
 
@@ -50,9 +51,9 @@ module sgs_counter_crossing (
   end
 
   // main side
-  // The hold register has no reset. A main reset drops the request, which the ring side
-  // may take as a new snapshot, so the register keeps its value until acknowledged. The
-  // acknowledge synchronizer is not reset either, to show the true state after a reset.
+  // Neither the hold register nor request is reset by a main reset, so that the hold never
+  // changes between a toggle of request and the ring side's acknowledge of it. The hold is
+  // only loaded again once the acknowledge has come back, reset or not.
   sgs_sync u_acknowledge_sync (
     .clk(clk),
     .rst(1'b0),
@@ -74,14 +75,14 @@ module sgs_counter_crossing (
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      request <= 1'b0;
-    end else if (hold_load) begin
+    if (hold_load) begin
       request <= ~request;
     end
   end
 
   // ring side
+  // The first request after a ring reset may carry a hold loaded before or during the
+  // reset, so it is acknowledged without a copy.
   sgs_sync u_request_sync (
     .clk(ring_clk),
     .rst(ring_rst),
@@ -94,14 +95,18 @@ module sgs_counter_crossing (
   always_ff @(posedge ring_clk) begin
     if (ring_rst) begin
       acknowledge <= 1'b0;
+      stale <= 1'b1;
     end else begin
       acknowledge <= request_synced;
+      if (capture) begin
+        stale <= 1'b0;
+      end
     end
   end
 
   sgs_clock_gate u_copy_gate (
     .clk(ring_clk),
-    .enable(capture | ring_rst),
+    .enable((capture & ~stale) | ring_rst),
     .scan_en(scan_en),
     .gated_clk(copy_clk)
   );

@@ -42,13 +42,12 @@ module sgs_index_loader (
   logic        load_error;
   logic        fail;
   logic [3:0]  head_opcode;
-  logic [8:0]  head_address;
-  logic [9:0]  head_count;
-  logic [10:0] head_end;
+  logic        head_start;
   logic        start_ok;
   logic [3:0]  word_opcode;
   logic [8:0]  word_address;
   logic [9:0]  word_count;
+  logic [10:0] word_end;
   logic        end_ok;
 
   // taken word
@@ -69,14 +68,13 @@ module sgs_index_loader (
 
   // header fields
   assign head_opcode = head_data[63:60];
-  assign head_address = head_data[40:32];
-  assign head_count = head_data[9:0];
-  assign head_end = {2'b00, head_address} + {1'b0, head_count};
-  assign start_ok = (head_opcode == 4'h1) & ~head_last & (head_count <= 10'd512) & (head_end <= 11'd512);
+  assign head_start = head_opcode == 4'h1;
 
   assign word_opcode = word[63:60];
   assign word_address = word[40:32];
   assign word_count = word[9:0];
+  assign word_end = {2'b00, word_address} + {1'b0, word_count};
+  assign start_ok = ~word_last & (word_count <= 10'd512) & (word_end <= 11'd512);
   assign end_ok = (word_opcode == 4'h2) & word_last & (word_address == frame_address) & (word_count == frame_count);
 
   // state after the taken word
@@ -90,7 +88,8 @@ module sgs_index_loader (
           state_after = word_last ? IDLE : DROP;
         end
         WAIT: begin
-          state_after = DIRECTORY;
+          fail = ~start_ok;
+          state_after = start_ok ? DIRECTORY : (word_last ? IDLE : DROP);
         end
         DIRECTORY: begin
           if (word_last) begin
@@ -124,19 +123,19 @@ module sgs_index_loader (
     end
   end
 
-  // A valid frame-start header is held at the head until the block has drained. The
-  // intake and the walker see load_block a few cycles late, so mem_idle is trusted only
-  // from the fourth cycle of the wait. After a main reset the header also waits for the
-  // first copy of BRICK_BASE.
+  // Every frame-start header is held at the head until the block has drained, and its
+  // fields are checked once it is taken. The intake and the walker see load_block a few
+  // cycles late, so mem_idle is trusted only from the fourth cycle of the wait. After a
+  // main reset the header also waits for the first copy of BRICK_BASE.
   always_comb begin
     case (state_after)
-      IDLE: loader_ready = ~start_ok;
+      IDLE: loader_ready = ~head_start;
       WAIT: loader_ready = (settle == 2'd3) & mem_idle & base_valid;
       default: loader_ready = 1'b1;
     endcase
   end
 
-  assign state_next = ((state_after == IDLE) & head_valid & start_ok) ? WAIT : state_after;
+  assign state_next = ((state_after == IDLE) & head_valid & head_start) ? WAIT : state_after;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -154,7 +153,7 @@ module sgs_index_loader (
 
   // frame registers
   always_ff @(posedge clk) begin
-    if (word_valid & (state == WAIT)) begin
+    if (frame_start) begin
       frame_address <= word_address;
       frame_count <= word_count;
       remaining <= word_count;
@@ -170,7 +169,7 @@ module sgs_index_loader (
 
   start_when_idle: assert property (@(posedge clk) disable iff (rst) !frame_start || mem_idle);
 
-  assign frame_start = word_valid & (state == WAIT);
+  assign frame_start = word_valid & (state == WAIT) & start_ok;
   assign dir_we = word_valid & ~word_last & (state == DIRECTORY);
   assign leaf_we = word_valid & ~word_last & (state == LEAF);
   assign dir_wdata = word;

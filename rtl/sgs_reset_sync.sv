@@ -1,7 +1,8 @@
 module sgs_reset_sync (
   input  logic clk,
   input  logic rst_n,
-  output logic rst
+  output logic rst,
+  output logic released
 );
 
   logic sync_first;
@@ -11,6 +12,11 @@ module sgs_reset_sync (
   always_ff @(posedge clk) begin
     sync_first <= rst_n;
     sync_second <= sync_first;
+  end
+
+  // a low-fanout copy of the second stage for the port gates
+  always_ff @(posedge clk) begin
+    released <= sync_first;
   end
 
   assign rst = ~sync_second;

@@ -264,7 +264,7 @@ foreach line [split $setup_check "\n"] {
     }
     set sink [concat [get_pins -quiet $item] [get_ports -quiet $item]]
     set starts [lsort -unique [lmap start [get_fanin -to $sink -startpoints_only -flat] {get_full_name $start}]]
-    if {[llength $starts] && [llength [lsearch -all -inline -not -regexp $starts {^(rst_n|ring_rst_n)$}]] == 0} {
+    if {[llength $starts] && [llength [lsearch -all -inline -not -regexp $starts {^((west|east)_rst_n|ring_rst_n)$}]] == 0} {
       continue
     }
   }
@@ -273,6 +273,21 @@ foreach line [split $setup_check "\n"] {
 puts "pair_timing $label: check_setup, [llength $faults] faults [lrange $faults 0 9]"
 if {[llength $faults]} {
   error "pair_timing: check_setup is not clean"
+}
+
+# a main reset acts on its own copy alone, so neither copy's rst_n may reach
+# the other copy through a port
+set crossings {}
+foreach {pin other} {west_rst_n east east_rst_n west} {
+  foreach end [get_fanout -from [get_ports $pin] -endpoints_only -flat] {
+    if {[string match "$other/*" [get_full_name $end]]} {
+      lappend crossings "$pin to [get_full_name $end]"
+    }
+  }
+}
+puts "pair_timing $label: [llength $crossings] reset paths into the other copy [lrange $crossings 0 9]"
+if {[llength $crossings]} {
+  error "pair_timing: a copy's rst_n reaches the other copy"
 }
 
 proc worst_slack {delay args} {

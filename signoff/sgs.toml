@@ -26,7 +26,7 @@ name = "fakeram_256x64"
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
-reason = "asynchronous reset pins, each synchronized in its own domain; rst_n also gates the main valid and ready outputs"
+reason = "asynchronous reset pins, each synchronized in its own domain; rst_n also gates fill_arvalid and fill_rready, as the fill port's ARESETn"
 
 [[crossing]]
 scheme = "synchroniser"

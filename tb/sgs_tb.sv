@@ -91,11 +91,17 @@ module sgs_tb;
   longint main_reset_end = 0;
   longint ring_reset_end = 0;
 
+  int main_reset_edges = 0;
+
+  // the fill port falls with the pin, the other handshake outputs from the second edge after it
   always @(posedge clk) begin
+    main_reset_edges = rst_n ? 0 : main_reset_edges + 1;
     if (!rst_n) begin
       main_reset_end = cycle;
-      if (pt_tready || res_tvalid || fill_arvalid || fill_rready || idxw_ready || idxe_valid)
-        check_failed("a main-domain handshake output is high while rst_n is low");
+      if (fill_arvalid || fill_rready)
+        check_failed("a fill port valid or ready is high while rst_n is low");
+      if (main_reset_edges >= 3 && (pt_tready || res_tvalid || idxw_ready || idxe_valid))
+        check_failed("a main-domain handshake output is high after the second edge of a main reset");
     end else if (cycle - main_reset_end > 16 && !fill_rready) begin
       check_failed("fill_rready is low out of reset");
     end
@@ -2033,9 +2039,10 @@ module sgs_tb;
           #(period_ns * 0.3);
           rst_n = 0;
           main_fall = $realtime;
+          wait_clk(2);
           send_frame(0, 0);
           push_box_groups(3, x, x + 7, y, y + 7, z, z + 7);
-          wait_clk(8);
+          wait_clk(6);
           #(period_ns * 0.3);
           rst_n = 1;
           main_rise = $realtime;

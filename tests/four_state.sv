@@ -78,18 +78,24 @@ module sgs_four_state;
   endfunction
 
   bit main_released = 1'b0;
+  int main_edges_in_reset = 0;
   int main_edges_after_release = 0;
 
   always @(posedge clk) begin
     if (rst_n === 1'b1) begin
       main_edges_after_release++;
     end
+    else begin
+      main_edges_in_reset++;
+    end
   end
 
-  // low from the pin's fall until the second synchronizer edge after its rise
+  // the fill port's valid and ready are low from the pin's fall, the others from the
+  // second clk edge after it, and all until the second synchronizer edge after its rise
   always @(negedge clk) begin
     if (rst_n !== 1'b1 || main_edges_after_release < 2) begin
-      if (main_controls !== 6'b0) begin
+      if ({fill_arvalid, fill_rready} !== 2'b0
+          || (main_edges_in_reset >= 2 && main_controls !== 6'b0)) begin
         report({"in reset, expected low: ", main_values()});
       end
     end

@@ -1,7 +1,8 @@
 module sgs_pair (
   clk,
   ring_clk,
-  rst_n,
+  west_rst_n,
+  east_rst_n,
   ring_rst_n,
   west_pt_tvalid,
   west_pt_tready,
@@ -66,7 +67,8 @@ module sgs_pair (
 
   input          clk;
   input          ring_clk;
-  input          rst_n;
+  input          west_rst_n;
+  input          east_rst_n;
   input          ring_rst_n;
 
   input          west_pt_tvalid;
@@ -142,7 +144,7 @@ module sgs_pair (
   sgs west (
     .clk(clk),
     .ring_clk(ring_clk),
-    .rst_n(rst_n),
+    .rst_n(west_rst_n),
     .ring_rst_n(ring_rst_n),
     .pt_tvalid(west_pt_tvalid),
     .pt_tready(west_pt_tready),
@@ -185,7 +187,7 @@ module sgs_pair (
   sgs east (
     .clk(clk),
     .ring_clk(ring_clk),
-    .rst_n(rst_n),
+    .rst_n(east_rst_n),
     .ring_rst_n(ring_rst_n),
     .pt_tvalid(east_pt_tvalid),
     .pt_tready(east_pt_tready),
