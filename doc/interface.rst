@@ -292,10 +292,10 @@ The SDC states 585 ps on the west and east ports rather than 330 ps, so that eac
 and stay low until the internal reset has released. The other valid and ready outputs of the main
 domain (``pt_tready``, ``res_tvalid``, ``idxw_ready``, ``idxe_valid``) face partners on other
 resets, so they change only at ``clk`` edges. They are low from the second ``clk`` edge after
-``rst_n`` falls, the edge from which the internal reset acts, until it has released.
-``ringe_valid`` comes from a register alone and is low from the third ``ring_clk`` edge after
-``ring_rst_n`` falls until the internal ring reset has released. A gate from the pin would give a path that no bound of one ``clk`` period can cover
-against the ring port's 4 ns budget, and a ring frame is no handshake.
+``rst_n`` falls, the edge from which the internal reset acts, until it has released. ``ringe_valid``
+comes from a register alone and is low from the third ``ring_clk`` edge after ``ring_rst_n`` falls
+until the internal ring reset has released. A gate from the pin would give a path that no bound of
+one ``clk`` period can cover against the ring port's 4 ns budget, and a ring frame is no handshake.
 Data outputs carry no meaning while their valid is low.
 
 
@@ -315,6 +315,8 @@ Point stream
 - when no miss-queue reservation is free
 - when a point accepted in this cycle could miss the hit window for a reason other than a fill
   write
+
+``pt_tready`` is high in at most one of any two successive cycles.
 
 A group opens with the first point after a point with ``pt_tlast``, or after reset, and closes on
 a point with ``pt_tlast``. A group of four points with equal head and query is a normal group.
@@ -343,10 +345,11 @@ Result stream
 
 The error flag is set when the group had other than four points, when a point's head or query
 differed from the first point's, or when any point of the group read a cache way whose fill had a
-read error. A result leaves once its group is closed and all its points are summed. Results leave
-in completion order, and their order across groups is free, even between two groups with equal
-tags. While ``res_tready`` is low the result waits with ``res_tdata`` and ``res_tuser`` held, and
-accumulators fill until acceptance stops.
+beat with RRESP other than OKAY. A result leaves once its group is closed and all its points are
+summed. Results leave in completion order, and their order across groups is free, even between two
+groups with equal tags. While ``res_tready`` is low the result waits with ``res_tdata`` and
+``res_tuser`` held, and accumulators fill until acceptance stops. A result in the output register
+has released its accumulator, so nine groups can wait while ``res_tready`` is low.
 
 
 Fill read port
@@ -374,7 +377,8 @@ The order of read requests across IDs is free.
    * - RID has an open read, RRESP not OKAY
      - written as zeros, sets the way's error bit and ``STATUS.RERR``
    * - RID has no open read
-     - accepted, dropped, sets ``STATUS.STRAY``
+     - accepted, dropped, sets ``STATUS.STRAY``. A read is open from the edge of its AR handshake
+       to its 32nd beat, so a beat on its ID at that edge is taken as its first.
    * - RLAST on a beat other than the 32nd, or missing on the 32nd
      - written as for its RRESP, sets ``STATUS.RERR``
 
@@ -442,7 +446,7 @@ A load fails on any of these words:
 A failed load sets ``STATUS.LOAD``, marks every directory entry invalid, and drops words through
 the next word with ``last``. When the failing word itself has ``last``, dropping ends with it. A
 header that fails starts no load, so the cache and the base in use are left as they were. Leaf
-words written before the failure stay written.
+words written before the failure stay written. The word that fails is not written.
 
 After a main reset in the middle of a load, the rest of that load reaches an idle loader and fails
 at its first word, and the loader is aligned again after the next ``last``. A leaf word whose
@@ -454,13 +458,15 @@ Forwarding
 ~~~~~~~~~~
 
 Every word received on ``idxw_`` is forwarded on ``idxe_`` once, unchanged and in order, whatever
-the loader makes of it. ``idxw_ready`` comes straight from a register and is high when the
-two-entry input buffer has room. ``idxe_valid``, ``idxe_data`` and ``idxe_last`` come straight from
-the output register, which is loaded when it is empty or ``idxe_ready`` is high. A word leaves the
-input buffer when both the loader and the output register can take it, so a word passes one
-instance in no fewer than two ``clk`` edges, and a waiting frame-start header also holds the words
-behind it in every instance to the west. A main reset loses the words inside the instance. The
-instances to the east then see a short load, which fails at its ``last``.
+the loader makes of it. ``idxw_ready`` comes straight from a register. A word waits from its
+transfer on ``idxw_`` until the output register takes it. After an edge, ``idxw_ready`` is high when
+no word waits apart from one transferred at that edge, or when one word waits and ``idxw_ready`` was
+low before the edge. ``idxe_valid``, ``idxe_data`` and ``idxe_last`` come straight from the output
+register, which is loaded when it is empty or ``idxe_ready`` is high. A word leaves the input buffer
+when both the loader and the output register can take it, so a word passes one instance in no fewer
+than two ``clk`` edges, and a waiting frame-start header also holds the words behind it in every
+instance to the west. A main reset loses the words inside the instance. The instances to the east
+then see a short load, which fails at its ``last``.
 
 
 Configuration ring
@@ -551,8 +557,9 @@ Concurrent requests
    * - counter read while the counter changes
      - returns a value the counter held within the snapshot window, never a mix of two values
    * - ring reset while a frame is inside the node
-     - the frame is lost and no response leaves. The registers take their reset values, even
-       when the frame had written one
+     - a frame taken at the first ``ring_clk`` edge after ``ring_rst_n`` falls may still leave,
+       with its response. Later frames are lost, and the registers take their reset values in any
+       case
    * - main reset with reads outstanding
      - the NoC side is reset with the block, and no beat from before the reset joins a new read
    * - index word or point presented in the first cycle after a reset ends

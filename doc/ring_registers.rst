@@ -116,7 +116,8 @@ The bits are sticky and are cleared by writing 1. Every event is detected in the
 held there as a level request until the ring domain acknowledges it. The bit is set on the rising
 request. Events of one kind that arrive while a request is waiting merge into it, so the bit
 records that the event happened, not how often. An event and a clear of the same bit in one
-``ring_clk`` cycle leave the bit set.
+``ring_clk`` cycle leave the bit set. A bit reads set within 8 ``ring_clk`` and 16 ``clk`` cycles
+of its event.
 
 A main reset alone drops any waiting request and sets no bit. An event in flight at a ring reset
 may set its bit once after the reset.
@@ -125,12 +126,15 @@ may set its bit once after the reset.
 Counters
 --------
 
-The counters count in the main domain, are cleared by ``rst_n`` and wrap at 2^32. The ring
-registers hold snapshots of them. A read returns a value that the counter held at some time in
-the 8 ``ring_clk`` cycles and 16 ``clk`` cycles before the read is served, and never a mix of
-two values. Once the block is idle, ``HITS`` + ``MISSES`` equals ``POINTS``. A replay is not
-counted again.
+The counters count in the main domain, are cleared by ``rst_n`` and wrap at 2^32. The ring registers
+hold snapshots of them. A read returns a value that the counter held at some time in the 8
+``ring_clk`` cycles and 16 ``clk`` cycles before the read is served, and never a mix of two values.
+While ``rst_n`` is low, and until one snapshot window after it rises, a read may also return a value
+from the window before ``rst_n`` fell. Once the block is idle, ``HITS`` + ``MISSES`` equals
+``POINTS``. A replay is not counted again.
 
-A ring reset alone clears the snapshots but not the counters, so the counters read their
-running values again once the next snapshot has arrived. A main reset alone restarts the counters
-from 0.
+A ring reset alone clears the snapshots but not the counters. The first snapshot request after
+the reset is acknowledged without a copy, because its value may be older than the window. Reads
+return 0 until the next snapshot has arrived, at most 8 ``ring_clk`` cycles and 4 ``clk`` cycles
+after ``ring_rst_n`` rises, and running values from then on. A main reset alone restarts the
+counters from 0.

@@ -183,7 +183,7 @@ Results
 holds the head in [1:0], the query in [7:2] and the error flag in [8]. Head and query are those
 of the group's first point. The error flag is set when the group had other than four points, when
 a point's head or query differed from the first point's, or when a point read a cache way whose
-fill returned an error.
+fill had a beat with RRESP other than OKAY.
 
 A group opens with the first point after a ``pt_tlast`` point, or after reset, and closes on a
 point with ``pt_tlast``.
@@ -307,6 +307,7 @@ to the SRAM read. What they check and what they leave out is described in
    side of the port is reset with the main domain and no read outlives a reset.
 9. A beat with RRESP other than OKAY is written as zeros and sets the way's error bit. Every
    result that reads such a way carries the error flag until the next frame-start invalidation.
+   A new fill of the way clears its error bit.
 10. A frame-start header waits until no point is in the walker, cache, miss queue or fill path.
     It then invalidates every way, clears the error bits and takes the base in use from the main
     copy of ``BRICK_BASE``. Points wait until the frame-end word. A group that spans a frame load
@@ -452,6 +453,8 @@ Enable and base after a reset
 The main domain keeps a copy of ``CTRL.enable`` and of the committed ``BRICK_BASE``. The crossing
 runs all the time, so after a reset of either domain alone the copy converges to the ring
 registers within 4 ``ring_clk`` and 8 ``clk`` cycles, and ``pt_tready`` stays low until it has.
+The 4 ``ring_clk`` and 8 ``clk`` cycles count from the release of the reset. While ``ring_rst_n``
+is low, the main copies keep their values and points are still accepted.
 After a ring reset alone the copy converges to enable 0 and base 0, so point acceptance stops and
 points already accepted complete. The base in use is taken only at a frame start (rule 10), so it
 stays unchanged until the next frame-start header. After a main reset alone the directory is
