@@ -38,8 +38,8 @@ module sgs_credit #(
   assign newest = start ? queued + JOB_CYCLES : newest_q;
   assign second = start ? newest_q : second_q;
 
-  // the buffer of the job before the newest must be free before the new point's read cycle
-  assign buffer_ok = second <= 5'd4;
+  // the buffer of the job before the newest must be free by the new point's read cycle
+  assign buffer_ok = second <= 5'd5;
   assign grant = walker_ok & buffer_ok;
 
   always_ff @(posedge clk) begin

@@ -506,7 +506,6 @@ module sgs_mem #(
   logic                      release_buf;
 
   for (genvar b = 0; b < 2; b++) begin : corner_buffer
-    assign buffer_free[b] = buffer_state_q[b] == FREE;
     assign buffer_ready[b] = buffer_state_q[b] == READY;
     assign buffer_taken[b] = buffer_state_q[b] == TAKEN;
 
@@ -549,11 +548,15 @@ module sgs_mem #(
   assign job_err = buffer_err[job_buf];
   assign cb_rd_data = buffer_data[cb_rd_buf];
 
+  // buffer states, an issue after a release
   always_ff @(posedge clk) begin
     if (rst) begin
       buffer_state_q <= '0;
       last_written_q <= 1'b0;
     end else begin
+      if (job_release) begin
+        buffer_state_q[release_buf] <= FREE;
+      end
       if (issue) begin
         buffer_state_q[buffer_pick] <= COMMITTED;
       end
@@ -564,11 +567,37 @@ module sgs_mem #(
       if (job_take) begin
         buffer_state_q[job_buf] <= TAKEN;
       end
-      if (job_release) begin
-        buffer_state_q[release_buf] <= FREE;
+    end
+  end
+
+  // An issue may take a buffer in its release cycle, because the lanes latch the last channel
+  // group at the end of that cycle and the corners arrive an edge later. Free is registered from
+  // the lane count a cycle ahead to keep the issue path short.
+  logic [3:0] lane_left_q;
+  logic [1:0] buffer_free_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      lane_left_q <= 4'd0;
+    end else if (job_take) begin
+      lane_left_q <= 4'(16 / LANES);
+    end else if (lane_left_q != 4'd0) begin
+      lane_left_q <= lane_left_q - 4'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      buffer_free_q <= 2'b11;
+    end else begin
+      for (int b = 0; b < 2; b++) begin
+        buffer_free_q[b] <= (buffer_free[b] & ~(issue & (buffer_pick == b[0])))
+                          | (buffer_taken[b] & (lane_left_q == 4'd2));
       end
     end
   end
+
+  assign buffer_free = buffer_free_q;
 
   // counters and idle
   always_ff @(posedge clk) begin
@@ -613,23 +642,15 @@ module sgs_mem #(
   end
 
   // the admission rule counts on the lanes' fixed schedule
-  logic [3:0] lane_left_q;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      lane_left_q <= 4'd0;
-    end else if (job_take) begin
-      lane_left_q <= 4'(16 / LANES);
-    end else if (lane_left_q != 4'd0) begin
-      lane_left_q <= lane_left_q - 4'd1;
-    end
-  end
-
   lanes_release: assert property (@(posedge clk) disable iff (rst)
     job_release == (lane_left_q == 4'd1));
 
   lanes_ready: assert property (@(posedge clk) disable iff (rst)
     !(job_valid & (lane_left_q <= 4'd1)) || job_ready);
+
+  buffer_free_state: assert property (@(posedge clk) disable iff (rst)
+    buffer_free == ({buffer_state_q[1] == FREE, buffer_state_q[0] == FREE}
+                    | ({2{job_release}} & buffer_taken & {release_buf, ~release_buf})));
 
   hit_window: assert property (@(posedge clk) disable iff (rst)
     !(capture_q & capture_first_q) || (4'(age_clock_q - capture_stamp_q) <= 4'd8));
