@@ -10,6 +10,7 @@ module sgs_cache_tags (
   input  logic [2:0]      complete_set,
   input  logic [1:0]      complete_way,
   output logic [7:0]      lookup_need,
+  output logic [7:0][15:0] lookup_brick,
   output logic [7:0]      lookup_valid,
   output logic [7:0]      lookup_pending,
   output logic [7:0][1:0] lookup_way,
@@ -62,9 +63,12 @@ module sgs_cache_tags (
     assign hit_way[s] = {found[3] | found[2], found[3] | found[1]};
   end
 
+  // The brick numbers are registered with the hit, because the walker can overwrite its own copy
+  // with the next point's before the allocation that follows the compare.
   always_ff @(posedge clk) begin
     if (compare) begin
       lookup_need <= need;
+      lookup_brick <= brick;
       lookup_valid <= hit_valid;
       lookup_pending <= hit_pending;
       lookup_way <= hit_way;
@@ -115,7 +119,7 @@ module sgs_cache_tags (
       );
 
       always_ff @(posedge tag_clk) begin
-        tag_q[s][w] <= brick[s];
+        tag_q[s][w] <= lookup_brick[s];
       end
     end
   end

@@ -240,6 +240,7 @@ module sgs_mem #(
   logic [2:0]      fill_error_set;
   logic [1:0]      fill_error_way;
   logic [7:0]      lookup_need;
+  logic [7:0][15:0] lookup_brick;
   logic [7:0]      lookup_valid;
   logic [7:0]      lookup_pending;
   logic [7:0][1:0] lookup_way;
@@ -265,6 +266,7 @@ module sgs_mem #(
     .complete_set   (fill_complete_set),
     .complete_way   (fill_complete_way),
     .lookup_need    (lookup_need),
+    .lookup_brick   (lookup_brick),
     .lookup_valid   (lookup_valid),
     .lookup_pending (lookup_pending),
     .lookup_way     (lookup_way),
@@ -391,7 +393,7 @@ module sgs_mem #(
     .victims        (victims),
     .allocate       (allocate),
     .allocate_way   (victim_way),
-    .allocate_brick (brick_num),
+    .allocate_brick (lookup_brick),
     .free_count     (fill_free),
     .busy           (fill_busy),
     .write          (fill_write),

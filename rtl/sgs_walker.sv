@@ -256,15 +256,21 @@ module sgs_walker (
     end
   end
 
-  assign capture_last = cap_step_q & cap_last_q;
-  assign busy = active_q | cap_step_q;
+  // A point of one read a macro keeps its brick numbers a cycle longer, so that the next point can
+  // enter two cycles after any point of one or two reads and tag compares stay two cycles apart.
+  logic late_q;
+
+  assign capture_last = (cap_step_q & cap_last_q & ~cap_first_q) | late_q;
+  assign busy = active_q | cap_step_q | late_q;
   assign brick_present = present_q;
   assign brick_num = num_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      late_q <= 1'b0;
       bricks_done <= 1'b0;
     end else begin
+      late_q <= cap_step_q & cap_last_q & cap_first_q;
       bricks_done <= capture_last;
     end
   end
