@@ -253,15 +253,18 @@ Edges are counted from the edge that accepts the point on ``pt_``, which is edge
    * - 2
      - brick number from the leaf SRAM
    * - 3
-     - hit and way from the tag compare
+     - brick number held for a second walker cycle
    * - 4
-     - brick SRAM address
+     - hit and way from the tag compare
    * - 5
+     - brick SRAM address
+   * - 6
      - corners in a corner buffer
 
-A point that touches eight bricks, with four leaf reads on one macro, has its last brick number
-at edge 5, its last tag compare at edge 6, the SRAM address at edge 7 and its corners in a buffer
-at edge 8.
+A point that needs one read of each leaf SRAM is held in the walker for a second cycle, so it has
+the timing of a point with two reads. A point that touches eight bricks, with four leaf reads on one
+macro, has its last brick number at edge 5, its last tag compare at edge 6, the SRAM address at
+edge 7 and its corners in a buffer at edge 8.
 
 The hit window is 9 edges. A point that hits, meaning that every brick it touches is valid at its
 first tag compare, must have its corners in a corner buffer no later than edge 9, unless a fill
@@ -270,7 +273,7 @@ no more. The RTL carries an assertion of the window. Acceptance is held off when
 accepted in that cycle could miss the window for a reason other than a fill write, for example
 while a replay holds the walker or both corner buffers are committed.
 
-A point takes 16 / ``LANES`` lane cycles and at most four walker cycles.
+A point takes 16 / ``LANES`` lane cycles and two or four walker cycles.
 
 
 Cache protocol
@@ -602,7 +605,7 @@ Budgets
    * - internal part of a port path
      - 490 ps south, 395 ps north, 330 ps west and east, 4 ns ring
    * - hit window
-     - 5 edges for one brick and 8 for eight, with 9 allowed
+     - 6 edges for one brick and 8 for eight, with 9 allowed
    * - main clock tree
      - insertion at most 350 ps, skew at most 80 ps, port registers within 40 ps of the mean
    * - cells
@@ -655,8 +658,24 @@ Throughput
 ~~~~~~~~~~
 
 A query is four heads of four points. A point takes 16 / ``LANES`` lane cycles, so at 4 lanes a
-query takes 16 x 4 = 64 cycles. The walker needs at most four cycles for a point, and on
-uniformly placed points its mean is (1 + 1/16)^2, about 1.13 cycles, so the lanes set the rate at
-every planned lane count. The figure ``query_cycles`` is the number of cycles from the first to
-the last result of the sustained run, divided by the number of queries completed after the
-first, and ``query_cycles * lanes / 4`` must not exceed 64.
+query takes 16 x 4 = 64 cycles.
+
+The walker holds a point for two cycles when it needs one or two reads of each leaf SRAM and for
+four when it needs four, and it can take the next point as it finishes, so tag compares are at
+least two cycles apart. A point needs four reads only when it straddles brick faces on all three
+axes and its two x bricks lie in different leaf words, which is one point in 256 when points are
+placed uniformly.
+
+A corner buffer takes the SRAM read of a new point in the cycle in which the lanes release it.
+The corners are written one edge after the read and the lanes can take the job in the next cycle,
+so a buffer turns over in 16 / ``LANES`` + 2 cycles, and two buffers keep the lanes busy at 2, 4
+and 8 lanes.
+
+At 2 and 4 lanes no point needs more walker cycles than lane cycles, and the lanes set the rate.
+At 8 lanes the walker and the lanes both take two cycles a point, so the walker cannot win back a
+lost cycle, and every point with four reads costs the lanes two cycles. The sustained run meets
+the figure at 8 lanes only when none of its points needs four reads.
+
+The figure ``query_cycles`` is the number of cycles from the first to the last result of the
+sustained run, divided by the number of queries completed after the first, and
+``query_cycles * lanes / 4`` must not exceed 64.
