@@ -677,9 +677,9 @@ and 8 lanes.
 
 At 2 and 4 lanes no point needs more walker cycles than lane cycles, and the lanes set the rate.
 At 8 lanes the walker and the lanes both take two cycles a point, so the walker cannot win back a
-lost cycle, and every point with four reads costs the lanes two cycles. The sustained run meets
-the figure at 8 lanes only when none of its points needs four reads.
+lost cycle, and every point with four reads costs the lanes two cycles. On uniformly placed points
+that is about 0.4% over the figure at 8 lanes, which the design does not yet meet.
 
 The figure ``query_cycles`` is the number of cycles from the first to the last result of the
-sustained run, divided by the number of queries completed after the first, and
+sustained run, divided by a quarter of the number of results after the first, and
 ``query_cycles * lanes / 4`` must not exceed 64.
