@@ -20,29 +20,48 @@ $(TB_DIR)/models/%.v: $(TB_KIT)/%.v
 
 TB_MODELS := $(TB_DIR)/models/fakeram_256x128.v $(TB_DIR)/models/fakeram_256x64.v
 
+TB_VERILATOR := verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+  -Wno-MODDUP -Wno-TIMESCALEMOD -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique \
+  -j $(TB_JOBS) --top-module $(TB_TOP) -o Vsgs_tb
+
 $(TB_DIR)/obj/Vsgs_tb: $(TB_RTL) $(TB_FILES) $(TB_MODELS)
 	@mkdir -p $(TB_DIR)
-	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
-	  -Wno-MODDUP -Wno-TIMESCALEMOD -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique \
-	  -j $(TB_JOBS) --top-module $(TB_TOP) --Mdir $(TB_DIR)/obj -o Vsgs_tb \
-	  $(TB_MODELS) $(TB_CELLS) $(TB_RTL) $(TB_FILES) > $(TB_DIR)/build.log 2>&1 \
+	$(TB_VERILATOR) --Mdir $(@D) $(TB_MODELS) $(TB_CELLS) $(TB_RTL) $(TB_FILES) > $(TB_DIR)/build.log 2>&1 \
 	  || { tail -30 $(TB_DIR)/build.log; exit 1; }
 
-.PHONY: bench-build bench-local
+# sign-off builds the design at its own LANES, so the other lane counts are builds of their own
+$(TB_DIR)/lanes%/obj/Vsgs_tb: $(TB_RTL) $(TB_FILES) $(TB_MODELS)
+	@mkdir -p $(TB_DIR)/lanes$*
+	$(TB_VERILATOR) -DBENCH_LANES=$* --Mdir $(@D) $(TB_MODELS) $(TB_CELLS) $(TB_RTL) $(TB_FILES) \
+	  > $(TB_DIR)/lanes$*/build.log 2>&1 || { tail -30 $(TB_DIR)/lanes$*/build.log; exit 1; }
+
+# Runs every run of $(2) on each bench folder of $(1). A run is its plusargs without the plus
+# signs, joined by + (test=workload+queries=120).
+define tb_run_all
+@failed=0; \
+for bench in $(1); do \
+  for run in $(2); do \
+    log=$$bench/run.$$(echo $$run | tr '=+' '_,').log; \
+    args=$$(echo $$run | sed -E 's/(^|\+)/ +/g'); \
+    timeout $(TB_TIMEOUT) $$bench/obj/Vsgs_tb +verilator+seed+1 $$args +period_ns=$(TB_PERIOD_NS) > $$log 2>&1; \
+    code=$$?; \
+    last=$$(grep -v -E '^(FIGURE |- |$$)' $$log | tail -1); \
+    if [ $$code -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q -E 'BENCH FAIL|%Error|%Fatal|Assertion failed' $$log; then \
+      echo "pass  $$run  $$(grep '^FIGURE' $$log | tr '\n' ' ')"; \
+    else \
+      echo "FAIL  $$run  ($$log)"; grep -m 5 -E 'ERROR|BENCH FAIL|%Error|%Fatal' $$log; failed=1; \
+    fi; \
+  done; \
+done; \
+exit $$failed
+endef
+
+.PHONY: bench-build bench-local bench-lanes
 bench-build: $(TB_DIR)/obj/Vsgs_tb
 
 bench-local: bench-build
-	@failed=0; \
-	for run in $(TB_RUNS); do \
-	  log=$(TB_DIR)/run.$$(echo $$run | tr '=+ ' '_,_').log; \
-	  args=$$(echo $$run | sed -E 's/(^| )/\1+/g'); \
-	  timeout $(TB_TIMEOUT) $(TB_DIR)/obj/Vsgs_tb +verilator+seed+1 $$args +period_ns=$(TB_PERIOD_NS) > $$log 2>&1; \
-	  code=$$?; \
-	  last=$$(grep -v -E '^(FIGURE |- |$$)' $$log | tail -1); \
-	  if [ $$code -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q -E 'BENCH FAIL|%Error|%Fatal|Assertion failed' $$log; then \
-	    echo "pass  $$run  $$(grep '^FIGURE' $$log | tr '\n' ' ')"; \
-	  else \
-	    echo "FAIL  $$run  ($$log)"; grep -m 5 -E 'ERROR|BENCH FAIL|%Error|%Fatal' $$log; failed=1; \
-	  fi; \
-	done; \
-	exit $$failed
+	$(call tb_run_all,$(TB_DIR),$(TB_RUNS))
+
+# the sustained run at every lane count that the specification allows
+bench-lanes: $(TB_DIR)/obj/Vsgs_tb $(TB_DIR)/lanes4/obj/Vsgs_tb $(TB_DIR)/lanes8/obj/Vsgs_tb
+	$(call tb_run_all,$(TB_DIR) $(TB_DIR)/lanes4 $(TB_DIR)/lanes8,test=workload+queries=120)

@@ -44,7 +44,12 @@ module sgs_tb;
   logic [7:0] scan_in;
   logic [7:0] scan_out;
 
+  // make bench-lanes sets LANES here, while sign-off builds the design as it stands
+`ifdef BENCH_LANES
+  sgs #(.LANES(`BENCH_LANES)) dut (.*);
+`else
   sgs dut (.*);
+`endif
 
   sgs_tb_memory memory (
     .clk     (clk),
@@ -868,7 +873,10 @@ module sgs_tb;
     logic [31:0] misses_after;
     bit sustained;
     real query_cycles;
+    real scaled;
+    int queries = 64;
 
+    void'($value$plusargs("queries=%d", queries));
     ring_read(REG_ID, id);
     if (id[31:4] != 28'h5347_530 || !(id[3:0] inside {4'd2, 4'd4, 4'd8}))
       check_failed($sformatf("ID reads %h", id));
@@ -878,12 +886,13 @@ module sgs_tb;
     build_frame(0, 0);
     load_frame(0, 512);
 
-    // warm the working set of 4 x 4 x 2 bricks, four in each set
+    // Warm the working set of 4 x 4 x 2 bricks, four in each set. It spans a leaf word boundary
+    // in x, so that points there need the four leaf reads that uniform points sometimes do.
     repeat (2) begin
       for (int bz = 4; bz < 6; bz++)
         for (int by = 8; by < 12; by++) begin
           logic [63:0] points [$];
-          for (int bx = 8; bx < 12; bx++)
+          for (int bx = 10; bx < 14; bx++)
             points.push_back(brick_point(bx, by, bz, -1));
           push_group(points);
         end
@@ -903,7 +912,7 @@ module sgs_tb;
     watch_counters();
     start_phase();
     $display("FIGURE workload_start_ns %0.1f", $realtime);
-    push_box_groups(256, 32, 47, 32, 47, 16, 23);
+    push_box_groups(4 * queries, 40, 55, 32, 47, 16, 23);
     wait_results();
     sustained = 0;
     counters_watched = 0;
@@ -912,6 +921,11 @@ module sgs_tb;
     query_cycles = real'(last_result_cycle - first_result_cycle) / (real'(phase_results - 1) / 4.0);
     $display("sustained run: %0d results in %0d cycles", phase_results, last_result_cycle - first_result_cycle);
     $display("FIGURE query_cycles %0.2f", query_cycles);
+    scaled = query_cycles * real'(id[3:0]) / 4.0;
+    $display("sustained run: %0d queries, query_cycles * lanes / 4 = %0.2f", queries, scaled);
+    if (scaled > 64.0)
+      check_failed($sformatf("query_cycles %0.2f at %0d lanes gives %0.2f cycles a query at 4 lanes, over 64", query_cycles,
+                             id[3:0], scaled));
 
     wait_ring(12);
     ring_read(REG_MISSES, misses_after);
