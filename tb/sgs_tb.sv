@@ -317,6 +317,13 @@ module sgs_tb;
   logic index_held = '0;
   logic [64:0] index_held_value = '0;
 
+  // With loader_at_forward set, the reference takes each index word when the loader takes it,
+  // which is when the word first shows on idxe_, and not at its transfer on idxw_.
+  bit loader_at_forward = 0;
+
+  // idxe_ready stays low once this many words have left on idxe_ (never when negative)
+  longint forward_limit = -1;
+
   longint index_forwarded = 0;
   longint fill_beats = 0;
 
@@ -333,7 +340,8 @@ module sgs_tb;
       word_t word;
       word = index_queue.pop_front();
       forward_queue.push_back(word);
-      loader_word(word.data, word.last);
+      if (!loader_at_forward)
+        loader_word(word.data, word.last);
     end
     if (bench_armed && !rst_n) begin
       idxw_valid <= index_queue.size() > 0;
@@ -362,6 +370,8 @@ module sgs_tb;
     end else begin
       if (index_held && (!idxe_valid || {idxe_last, idxe_data} != index_held_value))
         check_failed("an idxe_ word changed or withdrew before its handshake");
+      if (loader_at_forward && idxe_valid && !index_held)
+        loader_word(idxe_data, idxe_last);
       index_held = idxe_valid && !idxe_ready;
       index_held_value = {idxe_last, idxe_data};
       if (idxe_valid && idxe_ready) begin
@@ -376,7 +386,7 @@ module sgs_tb;
         end
       end
     end
-    idxe_ready <= random_percent(idxe_ready_percent);
+    idxe_ready <= random_percent(idxe_ready_percent) && !(forward_limit >= 0 && index_forwarded >= forward_limit);
   end
 
   // ring driver and checker
@@ -737,6 +747,45 @@ module sgs_tb;
         check_failed($sformatf("brick at %h was fetched into a locked way after %0d beats", fill_araddr,
                                fill_beats - locked_watch_beats));
       locked_watch = 0;
+    end
+
+  // A failing frame-start header waits for the block to drain as a good one does. From the second
+  // edge after it reaches the head of the empty input buffer until the loader takes it, which
+  // shows on idxe_, pt_tready must be low.
+  bit header_watch = 0;
+  word_t header_watched;
+  bit header_arrived = 0;
+  bit header_taken = 0;
+  bit header_ready_seen = 0;
+  longint header_arrived_cycle = 0;
+  longint header_taken_beats = 0;
+  longint header_taken_fills = 0;
+
+  task automatic watch_header(word_t header);
+    header_watched = header;
+    header_arrived = 0;
+    header_taken = 0;
+    header_ready_seen = 0;
+    header_watch = 1;
+  endtask
+
+  always @(posedge clk)
+    if (header_watch && rst_n) begin
+      if (!header_arrived && idxw_valid && idxw_ready && {idxw_last, idxw_data} == {header_watched.last, header_watched.data}) begin
+        header_arrived = 1;
+        header_arrived_cycle = cycle;
+      end
+      if (header_arrived && !header_taken && idxe_valid && {idxe_last, idxe_data} == {header_watched.last, header_watched.data}) begin
+        header_taken = 1;
+        header_taken_beats = fill_beats;
+        header_taken_fills = fills_counted;
+      end
+      if (header_arrived && !header_taken && cycle >= header_arrived_cycle + 2 && pt_tready && !header_ready_seen) begin
+        header_ready_seen = 1;
+        check_failed($sformatf("pt_tready is high %0d cycles after the frame-start header %h (last %0d) reached the head %s",
+                               cycle - header_arrived_cycle, header_watched.data, header_watched.last,
+                               "of the index input buffer, before the loader took it"));
+      end
     end
 
   // counters and status
@@ -1195,6 +1244,85 @@ module sgs_tb;
       push_word({random_word(), random_word()}, 0);
     push_word(header_word(2, 10, 3), 1);
     expect_load_error("frame end with another count");
+
+    // Frame-start headers that fail (last set, N over 512, START + N over 512) first behind four
+    // misses, then at the head of the input buffer behind a word held in the output register.
+    idxe_ready_percent = 100;
+    index_gap_percent = 0;
+    fill_latency_min = 300;
+    fill_latency_max = 300;
+    loader_at_forward = 1;
+    build_frame(0, 0);
+    load_frame(0, 512);
+    for (int kind = 0; kind < 3; kind++) begin
+      word_t header;
+      longint beats;
+      longint fills;
+      int queued;
+
+      header.data = kind == 0 ? header_word(1, 0, 4) : kind == 1 ? header_word(1, 0, 600) : header_word(1, 400, 200);
+      header.last = kind == 0;
+
+      // behind four one-point groups whose bricks are not cached
+      beats = fill_beats;
+      fills = fills_counted;
+      for (int point = 0; point < 4; point++)
+        push_group('{brick_point(point, 5, 3, -1)});
+      do
+        @(posedge clk);
+      while (!(fill_arvalid && fill_arready));
+      watch_header(header);
+      index_queue.push_back(header);
+      if (!header.last)
+        push_word({random_word(), random_word()}, 1);
+      wait (header_arrived);
+      push_box_groups(2, 0, 127, 0, 127, 0, 63);
+      wait_index();
+      wait_results();
+      if (!header_taken)
+        check_failed($sformatf("the failing frame-start header %h never left on idxe_", header.data));
+      else if (header_taken_fills == fills)
+        check_failed($sformatf("no read was open when the failing frame-start header %h arrived", header.data));
+      else if (header_taken_beats - beats < 32 * (header_taken_fills - fills))
+        check_failed($sformatf("the failing frame-start header %h was taken after %0d of the %0d beats of the reads ahead of it",
+                               header.data, header_taken_beats - beats, 32 * (header_taken_fills - fills)));
+      header_watch = 0;
+      check_status($sformatf("failing frame start %h behind misses", header.data));
+      ring_write(REG_STATUS, 32'hf);
+      load_frame(0, 512);
+
+      // behind a frame-end word that idxe_ready holds in the output register
+      forward_limit = index_forwarded + 5;
+      send_frame(0, 0);
+      while (index_queue.size() > 0 || idxw_valid || forward_queue.size() > 1 || !idxe_valid)
+        @(posedge clk);
+      watch_header(header);
+      index_queue.push_back(header);
+      if (!header.last)
+        push_word({random_word(), random_word()}, 1);
+      wait (header_arrived);
+      wait_clk(2);
+      push_box_groups(4, 0, 127, 0, 127, 0, 63);
+      queued = point_queue.size();
+      wait_clk(200);
+      if (point_queue.size() != queued)
+        check_failed($sformatf("%0d points were taken while the failing frame-start header %h waited",
+                               queued - point_queue.size(), header.data));
+      forward_limit = -1;
+      wait_index();
+      wait_results();
+      if (!header_taken)
+        check_failed($sformatf("the failing frame-start header %h never left on idxe_", header.data));
+      header_watch = 0;
+      check_status($sformatf("failing frame start %h at the head", header.data));
+      ring_write(REG_STATUS, 32'hf);
+      load_frame(0, 512);
+    end
+    loader_at_forward = 0;
+    idxe_ready_percent = 50;
+    index_gap_percent = 30;
+    fill_latency_min = 5;
+    fill_latency_max = 60;
 
     // a clean frame afterwards
     build_frame(5, 5);
