@@ -167,6 +167,7 @@ module sgs_tb;
   longint last_result_cycle = 0;
   longint phase_results = 0;
   longint accept_cycle = 0;
+  realtime point_time [longint];
 
   function automatic void accept_point(word_t point);
     sample_t sample;
@@ -241,6 +242,7 @@ module sgs_tb;
     end else if (pt_tvalid && pt_tready) begin
       accept_point(point_queue.pop_front());
       accept_cycle = cycle;
+      point_time[points_counted] = $realtime;
     end
     if (bench_armed && !rst_n) begin
       pt_tvalid <= point_queue.size() > 0;
@@ -273,6 +275,7 @@ module sgs_tb;
       expected_results.delete();
       group_open = 0;
       points_counted = 0;
+      point_time.delete();
       fills_counted = 0;
       loader_reset();
       result_held = 0;
@@ -403,6 +406,7 @@ module sgs_tb;
   int ring_numbers [$];
   ring_expect_t ring_expected [$];
   logic [31:0] ring_returned [int];
+  realtime ring_returned_time [int];
   bit ring_lost [int];
   int ring_sent = 0;
   logic ring_enable = '0;
@@ -464,6 +468,7 @@ module sgs_tb;
             ring_serve(expect_frame.number, expect_frame.frame, ringe_data);
           else
             ring_returned[expect_frame.number] = ringe_data[31:0];
+          ring_returned_time[expect_frame.number] = $realtime;
         end
       end else if (ring_expected.size() > 0 && ring_expected[0].due <= ring_cycle) begin
         if (!ring_expected[0].optional)
@@ -1337,6 +1342,9 @@ module sgs_tb;
     logic [31:0] value;
     logic [31:0] id;
     int numbers [$];
+    realtime window;
+    realtime first_count_latest = 0;
+    int wrong_rounds = 0;
     logic [7:0] unlisted [] = '{8'h09, 8'h0f, 8'h10, 8'h80, 8'hff};
 
     // reset values, and unlisted addresses
@@ -1448,6 +1456,78 @@ module sgs_tb;
     check_status("GROUP raised again");
     ring_write(REG_STATUS, 32'hf);
     check_status("STATUS cleared");
+
+    // POINTS read in every ring cycle from the fourth edge after a ring reset of 4 to 12 cycles,
+    // with hits offered about one cycle in five. Each read is 0 until the first snapshot after
+    // the reset, and then a count held in the 8 ring_clk and 16 clk cycles before it is served.
+    // Only the first wrong read of a round is reported, so that every round runs.
+    push_box_groups(2, 0, 7, 0, 7, 0, 3);
+    wait_results();
+    point_gap_percent = 80;
+    window = 80.0 + 16.0 * period_ns;
+    for (int round = 0; round < 40; round++) begin
+      int reads [$];
+      realtime rise;
+      bit running;
+      string wrong;
+
+      while (point_queue.size() < 64)
+        push_box_groups(1, 0, 7, 0, 7, 0, 3);
+      wait_clk(random_range(40, 200));
+      reset_ring(random_range(4, 12));
+      rise = $realtime;
+      wait_ring(2);
+      #1;
+      repeat (24)
+        reads.push_back(ring_send({4'd0, 1'b0, 1'b0, 2'b00, REG_POINTS, 32'd0}));
+      running = 0;
+      wrong = "";
+      foreach (reads[index]) begin
+        logic [31:0] value;
+        bit lost;
+        realtime served;
+        longint count;
+
+        ring_wait(reads[index], value, lost);
+        if (lost) begin
+          if (wrong == "")
+            wrong = "a POINTS read after a ring reset got no response";
+          continue;
+        end
+
+        // the node reads the register one ring_clk edge before the response shows
+        served = ring_returned_time[reads[index]] - 10.0;
+        count = longint'(value);
+        if (count == 0) begin
+          if (running && wrong == "")
+            wrong = $sformatf("POINTS reads 0 at %0.1f ns after it had shown the count", served);
+          continue;
+        end
+        if (!running && served - rise > first_count_latest)
+          first_count_latest = served - rise;
+        running = 1;
+        if (wrong != "")
+          continue;
+        if (!point_time.exists(count) || point_time[count] > served)
+          wrong = $sformatf("POINTS reads %0d, served at %0.1f ns, before the count reached it", count, served);
+        else if (point_time.exists(count + 1) && point_time[count + 1] + 4.0 * period_ns < served - window)
+          wrong = {$sformatf("POINTS reads %0d, served at %0.1f ns, %0.1f ns after ring_rst_n rose, ", count, served, served - rise),
+                   $sformatf("but the count passed it at %0.1f ns, before its window from %0.1f ns", point_time[count + 1],
+                             served - window)};
+      end
+      if (!running && wrong == "")
+        wrong = $sformatf("no POINTS read in the 24 ring_clk cycles after ring_rst_n rose at %0.1f ns showed the count",
+                          rise);
+      if (wrong != "") begin
+        wrong_rounds++;
+        check_failed(wrong);
+      end
+      ring_write(REG_CTRL, 32'd1);
+    end
+    point_gap_percent = 0;
+    wait_results();
+    $display("40 ring resets: %0d with a wrong POINTS read, the first read to show the count served at most %0.1f ns %s",
+             wrong_rounds, first_count_latest, "after ring_rst_n rose");
     check_counters("ring");
   endtask
 
