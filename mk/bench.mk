@@ -35,6 +35,14 @@ $(TB_DIR)/lanes%/obj/Vsgs_tb: $(TB_RTL) $(TB_FILES) $(TB_MODELS)
 	$(TB_VERILATOR) -DBENCH_LANES=$* --Mdir $(@D) $(TB_MODELS) $(TB_CELLS) $(TB_RTL) $(TB_FILES) \
 	  > $(TB_DIR)/lanes$*/build.log 2>&1 || { tail -30 $(TB_DIR)/lanes$*/build.log; exit 1; }
 
+# the counter crossing checks name signals inside the design, which no netlist keeps
+TB_CROSSING := tb/sgs_tb_crossing.sv
+
+$(TB_DIR)/crossing/obj/Vsgs_tb: $(TB_RTL) $(TB_FILES) $(TB_CROSSING) $(TB_MODELS)
+	@mkdir -p $(TB_DIR)/crossing
+	$(TB_VERILATOR) -DCROSSING_CHECK --Mdir $(@D) $(TB_MODELS) $(TB_CELLS) $(TB_RTL) $(TB_FILES) $(TB_CROSSING) \
+	  > $(TB_DIR)/crossing/build.log 2>&1 || { tail -30 $(TB_DIR)/crossing/build.log; exit 1; }
+
 # Runs every run of $(2) on each bench folder of $(1). A run is its plusargs without the plus
 # signs, joined by + (test=workload+queries=120).
 define tb_run_all
@@ -56,7 +64,7 @@ done; \
 exit $$failed
 endef
 
-.PHONY: bench-build bench-local bench-lanes
+.PHONY: bench-build bench-local bench-lanes bench-crossing
 bench-build: $(TB_DIR)/obj/Vsgs_tb
 
 bench-local: bench-build
@@ -65,3 +73,6 @@ bench-local: bench-build
 # the sustained run at every lane count that the specification allows
 bench-lanes: $(TB_DIR)/obj/Vsgs_tb $(TB_DIR)/lanes4/obj/Vsgs_tb $(TB_DIR)/lanes8/obj/Vsgs_tb
 	$(call tb_run_all,$(TB_DIR) $(TB_DIR)/lanes4 $(TB_DIR)/lanes8,test=workload+queries=120)
+
+bench-crossing: $(TB_DIR)/crossing/obj/Vsgs_tb
+	$(call tb_run_all,$(TB_DIR)/crossing,test=crossing $(TB_RUNS))

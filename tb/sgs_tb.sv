@@ -69,6 +69,15 @@ module sgs_tb;
     .rlast   (fill_rlast)
   );
 
+  // The counter crossing checks reach into the design, where a netlist has other names, so
+  // only make bench-crossing builds them in.
+`ifdef CROSSING_CHECK
+  sgs_tb_crossing crossing (
+    .clk      (clk),
+    .ring_clk (ring_clk)
+  );
+`endif
+
   // clocks
 
   real period_ns = 0.943;
@@ -2071,6 +2080,58 @@ module sgs_tb;
     check_counters("main reset");
   endtask
 
+  // A main reset of minimum length at each clk cycle from the ring side's first synchronizer
+  // stage taking a rise of request to well past its acknowledge, with points counted throughout.
+  // A wrong load can leave request toggling in every ring cycle, so each step starts with a ring
+  // reset, which brings the handshake back to one exchange at a time.
+  task automatic test_crossing();
+`ifdef CROSSING_CHECK
+    longint toggles;
+    longint wrong;
+    longint start;
+    string offsets;
+
+    enable_block(BASE_A);
+    build_frame(0, 0);
+    load_frame(0, 512);
+    fill_latency_min = 5;
+    fill_latency_max = 20;
+    point_gap_percent = 50;
+    offsets = "";
+    for (int offset = 0; offset < 32; offset++)
+      repeat (2) begin
+        while (point_queue.size() < 32)
+          push_box_groups(1, 0, 15, 0, 15, 0, 7);
+        reset_ring(4);
+        wait_ring(4);
+        ring_write(REG_CTRL, 32'd1);
+        wait_clk(random_range(20, 60));
+        toggles = crossing.toggles;
+        wrong = crossing.wrong_loads;
+        start = cycle;
+        while (crossing.toggles == toggles && cycle - start < 1000)
+          @(posedge clk);
+        if (crossing.toggles == toggles)
+          check_failed("no rise of request reached the ring side in 1,000 cycles");
+        wait_clk(offset);
+        reset_main(8);
+        wait_clk(40);
+        if (crossing.wrong_loads != wrong)
+          offsets = $sformatf("%s %0d", offsets, offset);
+      end
+    point_gap_percent = 0;
+    wait_results();
+    $display("counter crossing: %0d hold loads checked, %0d of them within 4 clk cycles after a main reset, %0d wrong",
+             crossing.loads_checked, crossing.loads_after_reset, crossing.wrong_loads);
+    if (offsets != "")
+      $display("counter crossing: wrong loads after main resets at%s clk cycles from the rise", offsets);
+    if (crossing.loads_checked == 0)
+      check_failed("the crossing checks saw no load of the hold register");
+`else
+    check_failed("the counter crossing checks are built only by make bench-crossing");
+`endif
+  endtask
+
   function automatic logic [39:0] random_base();
     return {8'(random_range(1, 254)), random_word()[31:10], 10'd0};
   endfunction
@@ -2386,6 +2447,7 @@ module sgs_tb;
       "set_pressure": test_set_pressure();
       "base": test_base();
       "main_reset": test_main_reset();
+      "crossing": test_crossing();
       default: check_failed($sformatf("unknown test %s", test_name));
     endcase
 
