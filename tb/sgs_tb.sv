@@ -44,7 +44,12 @@ module sgs_tb;
   logic [7:0] scan_in;
   logic [7:0] scan_out;
 
+  // make bench-lanes sets LANES here, while sign-off builds the design as it stands
+`ifdef BENCH_LANES
+  sgs #(.LANES(`BENCH_LANES)) dut (.*);
+`else
   sgs dut (.*);
+`endif
 
   sgs_tb_memory memory (
     .clk     (clk),
@@ -63,6 +68,15 @@ module sgs_tb;
     .rresp   (fill_rresp),
     .rlast   (fill_rlast)
   );
+
+  // The counter crossing checks reach into the design, where a netlist has other names, so
+  // only make bench-crossing builds them in.
+`ifdef CROSSING_CHECK
+  sgs_tb_crossing crossing (
+    .clk      (clk),
+    .ring_clk (ring_clk)
+  );
+`endif
 
   // clocks
 
@@ -168,6 +182,7 @@ module sgs_tb;
   longint last_result_cycle = 0;
   longint phase_results = 0;
   longint accept_cycle = 0;
+  realtime point_time [longint];
 
   function automatic void accept_point(word_t point);
     sample_t sample;
@@ -242,6 +257,7 @@ module sgs_tb;
     end else if (pt_tvalid && pt_tready) begin
       accept_point(point_queue.pop_front());
       accept_cycle = cycle;
+      point_time[points_counted] = $realtime;
     end
     if (bench_armed && !rst_n) begin
       pt_tvalid <= point_queue.size() > 0;
@@ -274,6 +290,7 @@ module sgs_tb;
       expected_results.delete();
       group_open = 0;
       points_counted = 0;
+      point_time.delete();
       fills_counted = 0;
       loader_reset();
       result_held = 0;
@@ -318,6 +335,13 @@ module sgs_tb;
   logic index_held = '0;
   logic [64:0] index_held_value = '0;
 
+  // With loader_at_forward set, the reference takes each index word when the loader takes it,
+  // which is when the word first shows on idxe_, and not at its transfer on idxw_.
+  bit loader_at_forward = 0;
+
+  // idxe_ready stays low once this many words have left on idxe_ (never when negative)
+  longint forward_limit = -1;
+
   longint index_forwarded = 0;
   longint fill_beats = 0;
 
@@ -334,7 +358,8 @@ module sgs_tb;
       word_t word;
       word = index_queue.pop_front();
       forward_queue.push_back(word);
-      loader_word(word.data, word.last);
+      if (!loader_at_forward)
+        loader_word(word.data, word.last);
     end
     if (bench_armed && !rst_n) begin
       idxw_valid <= index_queue.size() > 0;
@@ -363,6 +388,8 @@ module sgs_tb;
     end else begin
       if (index_held && (!idxe_valid || {idxe_last, idxe_data} != index_held_value))
         check_failed("an idxe_ word changed or withdrew before its handshake");
+      if (loader_at_forward && idxe_valid && !index_held)
+        loader_word(idxe_data, idxe_last);
       index_held = idxe_valid && !idxe_ready;
       index_held_value = {idxe_last, idxe_data};
       if (idxe_valid && idxe_ready) begin
@@ -377,7 +404,7 @@ module sgs_tb;
         end
       end
     end
-    idxe_ready <= random_percent(idxe_ready_percent);
+    idxe_ready <= random_percent(idxe_ready_percent) && !(forward_limit >= 0 && index_forwarded >= forward_limit);
   end
 
   // ring driver and checker
@@ -394,6 +421,7 @@ module sgs_tb;
   int ring_numbers [$];
   ring_expect_t ring_expected [$];
   logic [31:0] ring_returned [int];
+  realtime ring_returned_time [int];
   bit ring_lost [int];
   int ring_sent = 0;
   logic ring_enable = '0;
@@ -455,6 +483,7 @@ module sgs_tb;
             ring_serve(expect_frame.number, expect_frame.frame, ringe_data);
           else
             ring_returned[expect_frame.number] = ringe_data[31:0];
+          ring_returned_time[expect_frame.number] = $realtime;
         end
       end else if (ring_expected.size() > 0 && ring_expected[0].due <= ring_cycle) begin
         if (!ring_expected[0].optional)
@@ -740,6 +769,45 @@ module sgs_tb;
       locked_watch = 0;
     end
 
+  // A failing frame-start header waits for the block to drain as a good one does. From the second
+  // edge after it reaches the head of the empty input buffer until the loader takes it, which
+  // shows on idxe_, pt_tready must be low.
+  bit header_watch = 0;
+  word_t header_watched;
+  bit header_arrived = 0;
+  bit header_taken = 0;
+  bit header_ready_seen = 0;
+  longint header_arrived_cycle = 0;
+  longint header_taken_beats = 0;
+  longint header_taken_fills = 0;
+
+  task automatic watch_header(word_t header);
+    header_watched = header;
+    header_arrived = 0;
+    header_taken = 0;
+    header_ready_seen = 0;
+    header_watch = 1;
+  endtask
+
+  always @(posedge clk)
+    if (header_watch && rst_n) begin
+      if (!header_arrived && idxw_valid && idxw_ready && {idxw_last, idxw_data} == {header_watched.last, header_watched.data}) begin
+        header_arrived = 1;
+        header_arrived_cycle = cycle;
+      end
+      if (header_arrived && !header_taken && idxe_valid && {idxe_last, idxe_data} == {header_watched.last, header_watched.data}) begin
+        header_taken = 1;
+        header_taken_beats = fill_beats;
+        header_taken_fills = fills_counted;
+      end
+      if (header_arrived && !header_taken && cycle >= header_arrived_cycle + 2 && pt_tready && !header_ready_seen) begin
+        header_ready_seen = 1;
+        check_failed($sformatf("pt_tready is high %0d cycles after the frame-start header %h (last %0d) reached the head %s",
+                               cycle - header_arrived_cycle, header_watched.data, header_watched.last,
+                               "of the index input buffer, before the loader took it"));
+      end
+    end
+
   // counters and status
 
   task automatic check_counters(string what);
@@ -874,7 +942,10 @@ module sgs_tb;
     logic [31:0] misses_after;
     bit sustained;
     real query_cycles;
+    real scaled;
+    int queries = 64;
 
+    void'($value$plusargs("queries=%d", queries));
     ring_read(REG_ID, id);
     if (id[31:4] != 28'h5347_530 || !(id[3:0] inside {4'd2, 4'd4, 4'd8}))
       check_failed($sformatf("ID reads %h", id));
@@ -884,12 +955,13 @@ module sgs_tb;
     build_frame(0, 0);
     load_frame(0, 512);
 
-    // warm the working set of 4 x 4 x 2 bricks, four in each set
+    // Warm the working set of 4 x 4 x 2 bricks, four in each set. It spans a leaf word boundary
+    // in x, so that points there need the four leaf reads that uniform points sometimes do.
     repeat (2) begin
       for (int bz = 4; bz < 6; bz++)
         for (int by = 8; by < 12; by++) begin
           logic [63:0] points [$];
-          for (int bx = 8; bx < 12; bx++)
+          for (int bx = 10; bx < 14; bx++)
             points.push_back(brick_point(bx, by, bz, -1));
           push_group(points);
         end
@@ -909,7 +981,7 @@ module sgs_tb;
     watch_counters();
     start_phase();
     $display("FIGURE workload_start_ns %0.1f", $realtime);
-    push_box_groups(256, 32, 47, 32, 47, 16, 23);
+    push_box_groups(4 * queries, 40, 55, 32, 47, 16, 23);
     wait_results();
     sustained = 0;
     counters_watched = 0;
@@ -918,6 +990,11 @@ module sgs_tb;
     query_cycles = real'(last_result_cycle - first_result_cycle) / (real'(phase_results - 1) / 4.0);
     $display("sustained run: %0d results in %0d cycles", phase_results, last_result_cycle - first_result_cycle);
     $display("FIGURE query_cycles %0.2f", query_cycles);
+    scaled = query_cycles * real'(id[3:0]) / 4.0;
+    $display("sustained run: %0d queries, query_cycles * lanes / 4 = %0.2f", queries, scaled);
+    if (scaled > 64.0)
+      check_failed($sformatf("query_cycles %0.2f at %0d lanes gives %0.2f cycles a query at 4 lanes, over 64", query_cycles,
+                             id[3:0], scaled));
 
     wait_ring(12);
     ring_read(REG_MISSES, misses_after);
@@ -1188,6 +1265,85 @@ module sgs_tb;
     push_word(header_word(2, 10, 3), 1);
     expect_load_error("frame end with another count");
 
+    // Frame-start headers that fail (last set, N over 512, START + N over 512) first behind four
+    // misses, then at the head of the input buffer behind a word held in the output register.
+    idxe_ready_percent = 100;
+    index_gap_percent = 0;
+    fill_latency_min = 300;
+    fill_latency_max = 300;
+    loader_at_forward = 1;
+    build_frame(0, 0);
+    load_frame(0, 512);
+    for (int kind = 0; kind < 3; kind++) begin
+      word_t header;
+      longint beats;
+      longint fills;
+      int queued;
+
+      header.data = kind == 0 ? header_word(1, 0, 4) : kind == 1 ? header_word(1, 0, 600) : header_word(1, 400, 200);
+      header.last = kind == 0;
+
+      // behind four one-point groups whose bricks are not cached
+      beats = fill_beats;
+      fills = fills_counted;
+      for (int point = 0; point < 4; point++)
+        push_group('{brick_point(point, 5, 3, -1)});
+      do
+        @(posedge clk);
+      while (!(fill_arvalid && fill_arready));
+      watch_header(header);
+      index_queue.push_back(header);
+      if (!header.last)
+        push_word({random_word(), random_word()}, 1);
+      wait (header_arrived);
+      push_box_groups(2, 0, 127, 0, 127, 0, 63);
+      wait_index();
+      wait_results();
+      if (!header_taken)
+        check_failed($sformatf("the failing frame-start header %h never left on idxe_", header.data));
+      else if (header_taken_fills == fills)
+        check_failed($sformatf("no read was open when the failing frame-start header %h arrived", header.data));
+      else if (header_taken_beats - beats < 32 * (header_taken_fills - fills))
+        check_failed($sformatf("the failing frame-start header %h was taken after %0d of the %0d beats of the reads ahead of it",
+                               header.data, header_taken_beats - beats, 32 * (header_taken_fills - fills)));
+      header_watch = 0;
+      check_status($sformatf("failing frame start %h behind misses", header.data));
+      ring_write(REG_STATUS, 32'hf);
+      load_frame(0, 512);
+
+      // behind a frame-end word that idxe_ready holds in the output register
+      forward_limit = index_forwarded + 5;
+      send_frame(0, 0);
+      while (index_queue.size() > 0 || idxw_valid || forward_queue.size() > 1 || !idxe_valid)
+        @(posedge clk);
+      watch_header(header);
+      index_queue.push_back(header);
+      if (!header.last)
+        push_word({random_word(), random_word()}, 1);
+      wait (header_arrived);
+      wait_clk(2);
+      push_box_groups(4, 0, 127, 0, 127, 0, 63);
+      queued = point_queue.size();
+      wait_clk(200);
+      if (point_queue.size() != queued)
+        check_failed($sformatf("%0d points were taken while the failing frame-start header %h waited",
+                               queued - point_queue.size(), header.data));
+      forward_limit = -1;
+      wait_index();
+      wait_results();
+      if (!header_taken)
+        check_failed($sformatf("the failing frame-start header %h never left on idxe_", header.data));
+      header_watch = 0;
+      check_status($sformatf("failing frame start %h at the head", header.data));
+      ring_write(REG_STATUS, 32'hf);
+      load_frame(0, 512);
+    end
+    loader_at_forward = 0;
+    idxe_ready_percent = 50;
+    index_gap_percent = 30;
+    fill_latency_min = 5;
+    fill_latency_max = 60;
+
     // a clean frame afterwards
     build_frame(5, 5);
     load_frame(0, 512);
@@ -1201,6 +1357,9 @@ module sgs_tb;
     logic [31:0] value;
     logic [31:0] id;
     int numbers [$];
+    realtime window;
+    realtime first_count_latest = 0;
+    int wrong_rounds = 0;
     logic [7:0] unlisted [] = '{8'h09, 8'h0f, 8'h10, 8'h80, 8'hff};
 
     // reset values, and unlisted addresses
@@ -1312,6 +1471,78 @@ module sgs_tb;
     check_status("GROUP raised again");
     ring_write(REG_STATUS, 32'hf);
     check_status("STATUS cleared");
+
+    // POINTS read in every ring cycle from the fourth edge after a ring reset of 4 to 12 cycles,
+    // with hits offered about one cycle in five. Each read is 0 until the first snapshot after
+    // the reset, and then a count held in the 8 ring_clk and 16 clk cycles before it is served.
+    // Only the first wrong read of a round is reported, so that every round runs.
+    push_box_groups(2, 0, 7, 0, 7, 0, 3);
+    wait_results();
+    point_gap_percent = 80;
+    window = 80.0 + 16.0 * period_ns;
+    for (int round = 0; round < 40; round++) begin
+      int reads [$];
+      realtime rise;
+      bit running;
+      string wrong;
+
+      while (point_queue.size() < 64)
+        push_box_groups(1, 0, 7, 0, 7, 0, 3);
+      wait_clk(random_range(40, 200));
+      reset_ring(random_range(4, 12));
+      rise = $realtime;
+      wait_ring(2);
+      #1;
+      repeat (24)
+        reads.push_back(ring_send({4'd0, 1'b0, 1'b0, 2'b00, REG_POINTS, 32'd0}));
+      running = 0;
+      wrong = "";
+      foreach (reads[index]) begin
+        logic [31:0] value;
+        bit lost;
+        realtime served;
+        longint count;
+
+        ring_wait(reads[index], value, lost);
+        if (lost) begin
+          if (wrong == "")
+            wrong = "a POINTS read after a ring reset got no response";
+          continue;
+        end
+
+        // the node reads the register one ring_clk edge before the response shows
+        served = ring_returned_time[reads[index]] - 10.0;
+        count = longint'(value);
+        if (count == 0) begin
+          if (running && wrong == "")
+            wrong = $sformatf("POINTS reads 0 at %0.1f ns after it had shown the count", served);
+          continue;
+        end
+        if (!running && served - rise > first_count_latest)
+          first_count_latest = served - rise;
+        running = 1;
+        if (wrong != "")
+          continue;
+        if (!point_time.exists(count) || point_time[count] > served)
+          wrong = $sformatf("POINTS reads %0d, served at %0.1f ns, before the count reached it", count, served);
+        else if (point_time.exists(count + 1) && point_time[count + 1] + 4.0 * period_ns < served - window)
+          wrong = {$sformatf("POINTS reads %0d, served at %0.1f ns, %0.1f ns after ring_rst_n rose, ", count, served, served - rise),
+                   $sformatf("but the count passed it at %0.1f ns, before its window from %0.1f ns", point_time[count + 1],
+                             served - window)};
+      end
+      if (!running && wrong == "")
+        wrong = $sformatf("no POINTS read in the 24 ring_clk cycles after ring_rst_n rose at %0.1f ns showed the count",
+                          rise);
+      if (wrong != "") begin
+        wrong_rounds++;
+        check_failed(wrong);
+      end
+      ring_write(REG_CTRL, 32'd1);
+    end
+    point_gap_percent = 0;
+    wait_results();
+    $display("40 ring resets: %0d with a wrong POINTS read, the first read to show the count served at most %0.1f ns %s",
+             wrong_rounds, first_count_latest, "after ring_rst_n rose");
     check_counters("ring");
   endtask
 
@@ -1855,6 +2086,58 @@ module sgs_tb;
     check_counters("main reset");
   endtask
 
+  // A main reset of minimum length at each clk cycle from the ring side's first synchronizer
+  // stage taking a rise of request to well past its acknowledge, with points counted throughout.
+  // A wrong load can leave request toggling in every ring cycle, so each step starts with a ring
+  // reset, which brings the handshake back to one exchange at a time.
+  task automatic test_crossing();
+`ifdef CROSSING_CHECK
+    longint toggles;
+    longint wrong;
+    longint start;
+    string offsets;
+
+    enable_block(BASE_A);
+    build_frame(0, 0);
+    load_frame(0, 512);
+    fill_latency_min = 5;
+    fill_latency_max = 20;
+    point_gap_percent = 50;
+    offsets = "";
+    for (int offset = 0; offset < 32; offset++)
+      repeat (2) begin
+        while (point_queue.size() < 32)
+          push_box_groups(1, 0, 15, 0, 15, 0, 7);
+        reset_ring(4);
+        wait_ring(4);
+        ring_write(REG_CTRL, 32'd1);
+        wait_clk(random_range(20, 60));
+        toggles = crossing.toggles;
+        wrong = crossing.wrong_loads;
+        start = cycle;
+        while (crossing.toggles == toggles && cycle - start < 1000)
+          @(posedge clk);
+        if (crossing.toggles == toggles)
+          check_failed("no rise of request reached the ring side in 1,000 cycles");
+        wait_clk(offset);
+        reset_main(8);
+        wait_clk(40);
+        if (crossing.wrong_loads != wrong)
+          offsets = $sformatf("%s %0d", offsets, offset);
+      end
+    point_gap_percent = 0;
+    wait_results();
+    $display("counter crossing: %0d hold loads checked, %0d of them within 4 clk cycles after a main reset, %0d wrong",
+             crossing.loads_checked, crossing.loads_after_reset, crossing.wrong_loads);
+    if (offsets != "")
+      $display("counter crossing: wrong loads after main resets at%s clk cycles from the rise", offsets);
+    if (crossing.loads_checked == 0)
+      check_failed("the crossing checks saw no load of the hold register");
+`else
+    check_failed("the counter crossing checks are built only by make bench-crossing");
+`endif
+  endtask
+
   function automatic logic [39:0] random_base();
     return {8'(random_range(1, 254)), random_word()[31:10], 10'd0};
   endfunction
@@ -2171,6 +2454,7 @@ module sgs_tb;
       "set_pressure": test_set_pressure();
       "base": test_base();
       "main_reset": test_main_reset();
+      "crossing": test_crossing();
       default: check_failed($sformatf("unknown test %s", test_name));
     endcase
 
