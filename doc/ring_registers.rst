@@ -134,7 +134,8 @@ from the window before ``rst_n`` fell. Once the block is idle, ``HITS`` + ``MISS
 ``POINTS``. A replay is not counted again.
 
 A ring reset alone clears the snapshots but not the counters. The first snapshot request after
-the reset is acknowledged without a copy, because its value may be older than the window. Reads
-return 0 until the next snapshot has arrived, at most 8 ``ring_clk`` cycles and 4 ``clk`` cycles
-after ``ring_rst_n`` rises, and running values from then on. A main reset alone restarts the
+the reset is acknowledged without a copy, because its value may be older than the window. The next
+snapshot is copied at the eighth ``ring_clk`` edge after ``ring_rst_n`` rises, or at the ninth when
+the rise comes too close to an edge for the reset synchronizer. Reads served before the copy return
+0, and later reads return running values. A main reset alone restarts the
 counters from 0.
