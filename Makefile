@@ -3,7 +3,7 @@ SHELL := /bin/bash
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 8
 
-.PHONY: all test ci ci-function ci-early ci-floorplan signoff clean
+.PHONY: all test ci ci-function ci-early ci-floorplan ci-bench signoff clean
 
 all: place
 
@@ -12,7 +12,13 @@ all: place
 # checks that run on every landing
 test: ci
 
-ci: ci-function four-state ci-flow ci-early ci-floorplan vt-mix reset-outputs
+ci: ci-function four-state ci-flow ci-early ci-floorplan vt-mix reset-outputs ci-bench
+
+# the crossing checks and the sustained run at 4 lanes; 8 lanes misses the
+# rate (make bench-lanes) and is listed in the README
+ci-bench:
+	$(MAKE) bench-crossing
+	$(MAKE) bench-lanes TB_LANES=4
 
 ci-function:
 	$(SIGNOFF) run signoff/sgs.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants,record --out build/signoff/ci-function

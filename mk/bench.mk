@@ -71,8 +71,10 @@ bench-local: bench-build
 	$(call tb_run_all,$(TB_DIR),$(TB_RUNS))
 
 # the sustained run at every lane count that the specification allows
-bench-lanes: $(TB_DIR)/obj/Vsgs_tb $(TB_DIR)/lanes4/obj/Vsgs_tb $(TB_DIR)/lanes8/obj/Vsgs_tb
-	$(call tb_run_all,$(TB_DIR) $(TB_DIR)/lanes4 $(TB_DIR)/lanes8,test=workload+queries=120)
+TB_LANES := 4 8
+
+bench-lanes: $(TB_DIR)/obj/Vsgs_tb $(foreach lanes,$(TB_LANES),$(TB_DIR)/lanes$(lanes)/obj/Vsgs_tb)
+	$(call tb_run_all,$(TB_DIR) $(foreach lanes,$(TB_LANES),$(TB_DIR)/lanes$(lanes)),test=workload+queries=120)
 
 bench-crossing: $(TB_DIR)/crossing/obj/Vsgs_tb
 	$(call tb_run_all,$(TB_DIR)/crossing,test=crossing $(TB_RUNS))
