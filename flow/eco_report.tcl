@@ -7,7 +7,7 @@ source flow/corners.tcl
 set build $::env(FLOW_BUILD)
 set reports $build/reports
 
-read_db $build/7_swap.odb
+read_db $build/[expr {[info exists ::env(FLOW_SWAP_TO)] ? $::env(FLOW_SWAP_TO) : "7_swap"}].odb
 set ::clock_tree_built 1
 read_sdc constraints/sgs_func.sdc
 foreach corner $::flow_corners {

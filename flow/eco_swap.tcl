@@ -199,8 +199,10 @@ proc speed_late_sinks {limit} {
 }
 # 5 ps under the 350 ps target, for the difference between this stage's
 # extraction and sign-off's; the setup and hold swaps below then see the new
-# clock arrivals
-speed_late_sinks 345.0
+# clock arrivals. The trim pass leaves the tree as the first pass left it.
+if {![info exists ::env(FLOW_SWAP_CLOCK)] || $::env(FLOW_SWAP_CLOCK)} {
+  speed_late_sinks 345.0
+}
 
 # 5 ps of margin, since the wires stay as extracted; the hold reserve of
 # 10 ps covers the delay that one swap to SLVT takes off a short path
@@ -337,4 +339,4 @@ puts "eco_swap: $changed cells swapped to another flavour, none moved, no wire l
 # -1,008.7 ps on r19, where a session of its own on the written database read
 # +6.1 ps; flow/eco_report.tcl reports the block in such a session
 check_supply_pins eco_swap
-write_db $build/7_swap.odb
+write_db $build/[expr {[info exists ::env(FLOW_SWAP_TO)] ? $::env(FLOW_SWAP_TO) : "7_swap"}].odb

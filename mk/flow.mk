@@ -22,7 +22,7 @@ FLOW_CLOCK_TREE ?= quad
 # those passes and then the swaps. On r19's route the swaps alone left the
 # router's three shorts and one slow net, which only the routed pass repairs
 FLOW_ECO ?= reroute-swap
-FLOW_ECO_DB := $(if $(filter reroute,$(FLOW_ECO)),7_2_eco,7_swap)
+FLOW_ECO_DB := $(if $(filter reroute,$(FLOW_ECO)),7_2_eco,7_trim)
 FLOW_SWAP_FROM := $(if $(filter reroute-swap,$(FLOW_ECO)),7_1_eco,7_route)
 FLOW_LOGS := $(FLOW_BUILD)/logs
 FLOW_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -37,13 +37,13 @@ FLOW_UNMATCHED := STA-0(349|351|354|361|363|366|471)
 # run one OpenROAD stage: log, time, and fail on a tool error or an unmatched name
 define flow_openroad
 	@mkdir -p $(FLOW_LOGS) $(FLOW_BUILD)/reports
-	@echo "flow: $(1)"
-	@/usr/bin/time -f "$(1): %e s, %M kB" -o $(FLOW_LOGS)/$(1).time \
-	  openroad -exit -no_init -threads $(FLOW_THREADS) flow/$(1).tcl > $(FLOW_LOGS)/$(1).log 2>&1 \
-	  || { tail -n 20 $(FLOW_LOGS)/$(1).log; exit 1; }
-	@if grep -E '^Error|\[ERROR' $(FLOW_LOGS)/$(1).log; then exit 1; fi
-	@if grep -E '$(FLOW_UNMATCHED)' $(FLOW_LOGS)/$(1).log; then echo "flow: $(1) read a constraint that matches nothing"; exit 1; fi
-	@cat $(FLOW_LOGS)/$(1).time
+	@echo "flow: $(or $(2),$(1))"
+	@/usr/bin/time -f "$(or $(2),$(1)): %e s, %M kB" -o $(FLOW_LOGS)/$(or $(2),$(1)).time \
+	  openroad -exit -no_init -threads $(FLOW_THREADS) flow/$(1).tcl > $(FLOW_LOGS)/$(or $(2),$(1)).log 2>&1 \
+	  || { tail -n 20 $(FLOW_LOGS)/$(or $(2),$(1)).log; exit 1; }
+	@if grep -E '^Error|\[ERROR' $(FLOW_LOGS)/$(or $(2),$(1)).log; then exit 1; fi
+	@if grep -E '$(FLOW_UNMATCHED)' $(FLOW_LOGS)/$(or $(2),$(1)).log; then echo "flow: $(or $(2),$(1)) read a constraint that matches nothing"; exit 1; fi
+	@cat $(FLOW_LOGS)/$(or $(2),$(1)).time
 endef
 
 .PHONY: synth floorplan place scan cts groute route eco gds flow-report ci-flow
@@ -93,11 +93,27 @@ $(FLOW_BUILD)/7_route.odb: $(FLOW_BUILD)/6_groute.odb flow/droute.tcl flow/platf
 # the ECO that keeps the routing: extraction in a session of its own, then
 # the swaps
 $(FLOW_BUILD)/7_swap.odb: export FLOW_ECO_FROM := $(FLOW_SWAP_FROM)
+$(FLOW_BUILD)/7_swap.odb: export FLOW_SWAP_TO := 7_swap
+$(FLOW_BUILD)/7_swap.odb: export FLOW_SWAP_CLOCK := 1
 $(FLOW_BUILD)/7_swap.odb: $(FLOW_BUILD)/$(FLOW_SWAP_FROM).odb flow/eco_extract.tcl flow/eco_swap.tcl flow/eco_report.tcl flow/corners.tcl flow/platform.tcl flow/checks.tcl $(FLOW_SDC)
 	$(call flow_openroad,eco_extract)
 	$(call flow_openroad,eco_swap)
 	$(call flow_openroad,eco_report)
 	@grep -E '^(worst slack|tns|eco_report)' $(FLOW_LOGS)/eco_report.log
+
+# the trim pass: the swaps again, without the clock step, in a session that
+# reads the SDC after the first pass's clock step. The port budgets count
+# from the register nearest the mean clock arrival, which that step moves
+# (runs/r27: input hold at FF -5.72 ps and idxw_ready setup -6.49 ps after
+# the first pass, in a session of their own)
+$(FLOW_BUILD)/7_trim.odb: export FLOW_ECO_FROM := 7_swap
+$(FLOW_BUILD)/7_trim.odb: export FLOW_SWAP_TO := 7_trim
+$(FLOW_BUILD)/7_trim.odb: export FLOW_SWAP_CLOCK := 0
+$(FLOW_BUILD)/7_trim.odb: $(FLOW_BUILD)/7_swap.odb flow/eco_extract.tcl flow/eco_swap.tcl flow/eco_report.tcl flow/corners.tcl flow/platform.tcl flow/checks.tcl $(FLOW_SDC)
+	$(call flow_openroad,eco_extract,trim_extract)
+	$(call flow_openroad,eco_swap,trim_swap)
+	$(call flow_openroad,eco_report,trim_report)
+	@grep -E '^(worst slack|tns|eco_report)' $(FLOW_LOGS)/trim_report.log
 
 # the ECO's first pass: extraction in a session of its own, then slew, setup
 # and hold repair and a detailed route of the whole block from its guides;
