@@ -14,11 +14,10 @@ test: ci
 
 ci: ci-function four-state ci-flow ci-early ci-floorplan vt-mix reset-outputs ci-bench
 
-# the crossing checks and the sustained run at 4 lanes; 8 lanes misses the
-# rate (make bench-lanes) and is listed in the README
+# the crossing checks and the sustained run at 2, 4 and 8 lanes
 ci-bench:
 	$(MAKE) bench-crossing
-	$(MAKE) bench-lanes TB_LANES=4
+	$(MAKE) bench-lanes
 
 ci-function:
 	$(SIGNOFF) run signoff/sgs.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants,record --out build/signoff/ci-function

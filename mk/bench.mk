@@ -64,7 +64,7 @@ done; \
 exit $$failed
 endef
 
-.PHONY: bench-build bench-local bench-lanes bench-crossing
+.PHONY: bench-build bench-local bench-lanes bench-lanes-all bench-crossing
 bench-build: $(TB_DIR)/obj/Vsgs_tb
 
 bench-local: bench-build
@@ -75,6 +75,10 @@ TB_LANES := 4 8
 
 bench-lanes: $(TB_DIR)/obj/Vsgs_tb $(foreach lanes,$(TB_LANES),$(TB_DIR)/lanes$(lanes)/obj/Vsgs_tb)
 	$(call tb_run_all,$(TB_DIR) $(foreach lanes,$(TB_LANES),$(TB_DIR)/lanes$(lanes)),test=workload+queries=120)
+
+# the twelve runs at the other lane counts, whose walker and credit logic sign-off never simulates
+bench-lanes-all: $(foreach lanes,$(TB_LANES),$(TB_DIR)/lanes$(lanes)/obj/Vsgs_tb)
+	$(call tb_run_all,$(foreach lanes,$(TB_LANES),$(TB_DIR)/lanes$(lanes)),$(TB_RUNS))
 
 bench-crossing: $(TB_DIR)/crossing/obj/Vsgs_tb
 	$(call tb_run_all,$(TB_DIR)/crossing,test=crossing $(TB_RUNS))
