@@ -14,10 +14,12 @@ test: ci
 
 ci: ci-function four-state ci-flow ci-early ci-floorplan vt-mix reset-outputs ci-bench
 
-# the crossing checks and the sustained run at 2, 4 and 8 lanes
+# the crossing checks, the sustained run at 2, 4 and 8 lanes, and the twelve
+# runs at 4 and 8 lanes, whose walker and credit logic sign-off never builds
 ci-bench:
 	$(MAKE) bench-crossing
 	$(MAKE) bench-lanes
+	$(MAKE) bench-lanes-all
 
 ci-function:
 	$(SIGNOFF) run signoff/sgs.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants,record --out build/signoff/ci-function

@@ -79,7 +79,7 @@ Python 3, with the ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME/platfo
 | `make test` | the CI checks: `signoff run --only lock,design,bench,coverage,mutants,record` (the bench's figures against `runs/signoff.csv`), the four-state reset simulation, the flow through placement, `signoff run --early` on the placed database, the floorplan check and the Vt-mix check |
 | `make four-state`, `make vt-mix` | the four-state reset simulation in Icarus (on the RTL as Yosys elaborates it) and the SLVT share of placed cells |
 | `make bench-local` | the twelve bench runs in Verilator, outside signoff |
-| `make bench-lanes`, `make bench-lanes-all`, `make bench-crossing` | the sustained run at 2, 4 and 8 lanes, the twelve runs at 4 and 8 lanes (outside CI), and the bench with the counter crossing checks, which read signals inside the design |
+| `make bench-lanes`, `make bench-lanes-all`, `make bench-crossing` | the sustained run at 2, 4 and 8 lanes, the twelve runs at 4 and 8 lanes, and the bench with the counter crossing checks, which read signals inside the design |
 | `make model` | the two Murphi models of the cache protocol (outside CI, about four minutes) |
 | `make place`, `make flow-report` | synthesis, floorplan, power grid and placement, then timing and congestion reports |
 | `make scan`, `make cts`, `make groute`, `make route`, `make eco`, `make gds` | the later stages, each from the previous checkpoint (the clock tree is the quad tree of `flow/clock_tree_quad.tcl`; `FLOW_CLOCK_TREE=own` selects the tree of `flow/clock_tree.tcl`, as in r15, and `FLOW_CLOCK_TREE=stock` the stock builder's tree; the ECO is the routed pass of `flow/eco.tcl` and then the swaps of `flow/eco_swap.tcl`, `FLOW_ECO=swap` runs the swaps alone and `FLOW_ECO=reroute` the two routed passes) |
