@@ -9,7 +9,7 @@ source flow/hold_fix.tcl
 set build $::env(FLOW_BUILD)
 set reports $build/reports
 file mkdir $reports
-set eco_route_iterations 6
+set eco_route_iterations 12
 
 read_db $build/7_route.odb
 # repair may swap a logic cell to its SLVT twin, which has the same layout
@@ -329,7 +329,9 @@ if {$unguided > 0} {
 check_placement -verbose
 write_db $build/7_1_eco_placed.odb
 
-# as many iterations as the first route (flow/droute.tcl)
+# Twice the first route's iterations (flow/droute.tcl): on r28 this route still
+# had two M3 shorts to VDD and two recheck markers after its sixth, where an
+# iteration took 7 s
 set_thread_count $::env(FLOW_ROUTE_THREADS)
 detailed_route -output_drc $reports/eco_drc.rpt -verbose 1 -droute_end_iter $eco_route_iterations
 set_thread_count $::env(FLOW_THREADS)

@@ -131,6 +131,12 @@ $(FLOW_BUILD)/7_1_eco.odb: $(FLOW_BUILD)/7_route.odb flow/eco_extract.tcl flow/e
 	@if grep -E '$(FLOW_UNMATCHED)' $(FLOW_LOGS)/eco.log; then echo "flow: eco read a constraint that matches nothing"; exit 1; fi
 	@if grep -q 'DRT-1231' $(FLOW_LOGS)/eco.log; then $(MAKE) --no-print-directory eco-reroute FLOW_ECO_STAGE=7_1_eco; fi
 	@test -f $@ || { echo "flow: the ECO wrote no database"; exit 1; }
+	@report=$(FLOW_BUILD)/reports/eco_drc.rpt; \
+	if grep -q 'DRT-1231' $(FLOW_LOGS)/eco.log; then report=$(FLOW_BUILD)/reports/7_1_eco_reroute_drc.rpt; fi; \
+	test -f $$report || { echo "flow: no route report $$report"; exit 1; }; \
+	if grep -q 'violation type' $$report; then \
+	  echo "flow: the ECO's route left $$(grep -c 'violation type' $$report) markers ($$report)"; \
+	  mv $@ $(FLOW_BUILD)/7_1_eco_markers.odb; exit 1; fi
 
 # the ECO's second pass: slew and hold repair on the first pass's extracted
 # routing, and again a detailed route of the whole block from its guides
