@@ -19,6 +19,9 @@ if {[info exists ::flow_slvt_logic] && $::flow_slvt_logic} {
     }
   }
 }
+if {[info exists ::flow_slvt_clock_gates] && $::flow_slvt_clock_gates} {
+  lappend slow_libs $slvt_clock_gate_lib
+}
 # a stage that may swap cells to RVT for hold sets ::flow_rvt_logic first
 if {[info exists ::flow_rvt_logic] && $::flow_rvt_logic} {
   lappend slow_libs {*}$rvt_logic_libs

@@ -3,6 +3,7 @@
 set ::flow_corners {ss tt ff}
 set ::flow_slvt_logic 1
 set ::flow_rvt_logic 1
+set ::flow_slvt_clock_gates 1
 source flow/corners.tcl
 set build $::env(FLOW_BUILD)
 set reports $build/reports

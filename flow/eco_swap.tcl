@@ -4,6 +4,7 @@
 set ::flow_corners {ss tt ff}
 set ::flow_slvt_logic 1
 set ::flow_rvt_logic 1
+set ::flow_slvt_clock_gates 1
 source flow/corners.tcl
 source flow/checks.tcl
 set build $::env(FLOW_BUILD)
@@ -72,6 +73,9 @@ proc twin {inst_name flavour} {
   }
   return [lindex $cells 0]
 }
+proc sequential {inst_name} {
+  return [regexp {^(ASYNC_DFF|DFF|SDF|DHL|DLL|ICG)} [get_property [get_cells $inst_name] ref_name]]
+}
 proc flavour {inst_name} {
   set name ""
   regexp {_ASAP7_75t_(L|SL|R)$} [get_property [get_cells $inst_name] ref_name] -> name
@@ -114,7 +118,7 @@ proc speed_setup {margin hold_reserve} {
           set done 1
           break
         }
-        if {[flavour $inst_name] ne "L"} continue
+        if {[flavour $inst_name] ne "L" || [sequential $inst_name]} continue
         set cell [twin $inst_name SL]
         if {$cell eq ""} continue
         if {[get_property [get_pins $pin] slack_min] < $hold_reserve} continue
@@ -140,9 +144,10 @@ proc speed_setup {margin hold_reserve} {
 # later than the limit, the nearest clock cell that is not yet SLVT and has
 # an SLVT twin among the libraries read here takes that twin. On r22 one
 # register of accumulator slot 18 read 350.3 ps at SS in the project's clock
-# check (at most 350). The clock gates have no SLVT twin here (the sequential
-# library is read as LVT only), so the late branches share the LVT trim
-# buffer above the small gates' quad node, which is the cell taken (r23)
+# check (at most 350). On r28 every buffer above the latest accumulator
+# registers was SLVT already, and their LVT clock gate (ICGx5, 88.9 ps of
+# output slew) was the only cell left, so the stage reads the SLVT clock gates
+# too. Rounds repeat while a pin stays late and a cell above it can change
 proc clock_driver {pin} {
   foreach other [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin]] {
     if {[get_property $other direction] eq "output"} {
@@ -201,7 +206,9 @@ proc speed_late_sinks {limit} {
 # extraction and sign-off's; the setup and hold swaps below then see the new
 # clock arrivals. The trim pass leaves the tree as the first pass left it.
 if {![info exists ::env(FLOW_SWAP_CLOCK)] || $::env(FLOW_SWAP_CLOCK)} {
-  speed_late_sinks 345.0
+  for {set round 1} {$round <= 4} {incr round} {
+    if {[speed_late_sinks 345.0] == 0} break
+  }
 }
 
 # 5 ps of margin, since the wires stay as extracted; the hold reserve of

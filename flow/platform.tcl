@@ -34,6 +34,10 @@ set clock_root_buffer BUFx24_ASAP7_75t_SL
 set slvt_logic_libs [lmap lib [lsearch -all -inline -not $stdcell_libs *INVBUF*] {string map {_LVT_ _SLVT_} $lib}]
 set slvt_cells *_ASAP7_75t_SL
 
+# the SLVT clock gates, which the swap stage's clock step may take on a late
+# branch; every reader after that stage needs them
+set slvt_clock_gate_lib $liberty_dir/asap7sc7p5t_SEQ_SLVT_SS_nldm_220123.lib
+
 # the RVT twins of the logic cells, which the routed ECO of flow/eco_swap.tcl
 # swaps in on hold paths; the RVT flops come with the clock gate's library
 set rvt_logic_libs [lmap lib $stdcell_libs {string map {_LVT_ _RVT_} $lib}]

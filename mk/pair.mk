@@ -4,7 +4,8 @@ PAIR_GDS ?= $(FLOW_BUILD)/final.gds
 PAIR_LEF ?= $(PAIR_VIEWS)/sgs.lef
 PAIR_DIR ?= build/pair
 PAIR_THREADS ?= 2
-PAIR_CORNERS := ss tt ff
+PAIR_CORNERS ?= ss tt ff
+PAIR_NETLIST ?= tests/cases/sgs_pair.v
 PAIR_VIEW_FILES := $(foreach corner,$(PAIR_CORNERS),$(PAIR_VIEWS)/sgs_$(corner).lib $(PAIR_VIEWS)/sgs_$(corner)_min.lib $(PAIR_VIEWS)/sgs_$(corner).spef) $(PAIR_VIEWS)/sgs.v
 
 # sta's own numbers for a name that matches nothing
@@ -13,13 +14,13 @@ PAIR_UNMATCHED := ^Warning (349|351|354|361|363|366|471):
 .PHONY: pair-timing pair-drc
 
 # one corner a session, the copies first as Liberty views and then flat
-pair-timing: $(PAIR_VIEW_FILES) tests/cases/sgs_pair.v constraints/sgs_pair.sdc scripts/pair_timing.tcl flow/platform.tcl
+pair-timing: $(PAIR_VIEW_FILES) $(PAIR_NETLIST) constraints/sgs_pair.sdc scripts/pair_timing.tcl flow/platform.tcl
 	@mkdir -p $(PAIR_DIR)
 	@failed=0; \
 	for corner in $(PAIR_CORNERS); do \
 	  for run in views flat; do \
 	    log=$(PAIR_DIR)/timing_$${corner}_$${run}.log; \
-	    PAIR_CORNER=$$corner PAIR_RUN=$$run PAIR_VIEWS=$(PAIR_VIEWS) PAIR_WORK=$(PAIR_DIR) \
+	    PAIR_CORNER=$$corner PAIR_RUN=$$run PAIR_NETLIST=$(PAIR_NETLIST) PAIR_VIEWS=$(PAIR_VIEWS) PAIR_WORK=$(PAIR_DIR) \
 	      sta -no_init -no_splash -threads $(PAIR_THREADS) -exit scripts/pair_timing.tcl > $$log 2>&1; \
 	    code=$$?; \
 	    grep -E '^(pair_timing .*(setup|faults|parasitics|reset paths)|Error)' $$log; \

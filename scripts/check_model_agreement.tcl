@@ -68,7 +68,7 @@ if {[info exists ::env(AGREEMENT_SIDE)]} {
   source flow/platform.tcl
   set corner $::env(AGREEMENT_CORNER)
   set corner_tag [dict get {ss _SS_ tt _TT_ ff _FF_} $corner]
-  foreach lib [concat $stdcell_libs $slvt_logic_libs $rvt_logic_libs [list $sequential_lib $clock_gate_lib $clock_buffer_lib]] {
+  foreach lib [concat $stdcell_libs $slvt_logic_libs $rvt_logic_libs [list $sequential_lib $clock_gate_lib $slvt_clock_gate_lib $clock_buffer_lib]] {
     read_liberty [string map [list _SS_ $corner_tag] $lib]
   }
   foreach lib $macro_libs {

@@ -4,7 +4,7 @@ sta::suppress_msg 1212
 set corner $::env(PAIR_CORNER)
 set run $::env(PAIR_RUN)
 set views $::env(PAIR_VIEWS)
-set netlist tests/cases/sgs_pair.v
+set netlist [expr {[info exists ::env(PAIR_NETLIST)] ? $::env(PAIR_NETLIST) : "tests/cases/sgs_pair.v"}]
 set label "$corner $run"
 
 proc require {path} {
@@ -17,7 +17,7 @@ proc require {path} {
 # kit libraries at this corner
 # the SRAMs have a typical view only, which every corner reads
 set corner_tag [dict get {ss _SS_ tt _TT_ ff _FF_} $corner]
-foreach lib [concat $stdcell_libs $slvt_logic_libs $rvt_logic_libs [list $sequential_lib $clock_gate_lib $clock_buffer_lib]] {
+foreach lib [concat $stdcell_libs $slvt_logic_libs $rvt_logic_libs [list $sequential_lib $clock_gate_lib $slvt_clock_gate_lib $clock_buffer_lib]] {
   read_liberty [require [string map [list _SS_ $corner_tag] $lib]]
 }
 foreach lib $macro_libs {
