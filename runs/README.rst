@@ -158,6 +158,48 @@ reached.
      - not run
      - n/a
      - :doc:`r16_quad_clock_tree`
+   * - r30
+     - r28's route through the ECO of f9c8f7e (RTL of b74d884); record c51dd55
+     - recorded sign-off run SIGNOFF PASS, 27 passed (lock not compared in that clone); own
+       checks pass
+     - +5.3 (sign-off)
+     - 0
+     - +2.6
+     - 0
+     - 0 after the ECO's eighth route iteration; no DRC marker in the 80 windows; LVS clean
+     - 64,939
+     - :doc:`r28_repaired_rtl`
+   * - r29
+     - 2cbfec0's RTL (8-lane walker run-ahead) with the flow of f9c8f7e
+     - GDS; clock check FAIL (clk 362.3 ps at SS), not signed off; the RTL change reverted
+     - +7.03 (stage's report after the trim pass); -52.60 at global route
+     - 0 (stage's report)
+     - +1.24 at SS, +2.16 at FF (stage's report)
+     - 0
+     - 0 after the ECO's route
+     - not read
+     - :doc:`r28_repaired_rtl`
+   * - r28
+     - b74d884 (r27's RTL of 3bbd482 and the trim pass), from synthesis
+     - GDS; own clock check FAIL (355.1 ps); sign-off stopped after 16 checks, LVS FAIL on a
+       short to VDD from the ECO's route; slack 36 of 36 passed
+     - +5.17 (sign-off)
+     - 0
+     - +2.55 (sign-off)
+     - 0
+     - 4 markers after the ECO's sixth route iteration (2 M3 shorts to VDD)
+     - 64,939
+     - :doc:`r28_repaired_rtl`
+   * - r27
+     - 3bbd482, from synthesis; build folder lost with its machine
+     - GDS after the first swap pass; no check run
+     - -6.49 (stage's report in a session of its own)
+     - not read
+     - -5.72 at FF, TNS -112.9 (stage's report)
+     - 0
+     - as r28
+     - not read
+     - :doc:`r28_repaired_rtl`
    * - r26
      - 0d587fc's files on r23's build folder: ``signoff run --release``, ``--record``, ``--release``
      - the first release run SIGNOFF FAIL on ``record`` (two bench figures unrecorded since
