@@ -84,7 +84,8 @@ Findings
        r20 every path of the pair passes flat too, setup +3.0 ps at SS and hold +2.3 ps at FF (runs, r20),
        and on r23, setup +1.8 ps at SS and hold +2.8 ps at FF (runs, r23); with the early
        Liberty models of 600777a the views' index bus hold at SS reads 159.4 ps against 130.8 ps
-       flat (runs, r23 early models)
+       flat (runs, r23 early models); on r30 the pair passes flat with setup +5.4 ps at SS and hold
+       +2.6 ps at FF, and neither copy's ``rst_n`` reaches the other (runs, r30)
    * - R9
      - At 943 ps less uncertainty, OCV, clock-to-output, setup, an 8:1 select and 120 um of wire,
        about 600 ps remain for a subtract, a 9 x 8 multiply, an add and rounding, which need
@@ -106,7 +107,9 @@ Findings
        first ECO pass, within 28.2 ps at SS, 21.7 at TT and 18.8 at FF (runs, r17); met with the
        quad tree after the ECO, within 34.2 ps at SS, 25.6 at TT and 32.0 at FF in sign-off and
        35.4 ps in ``make clock-check`` (runs, r20); met on r23, within 31.7 ps at SS, 24.7 at TT
-       and 31.2 at FF in sign-off and 32.5 ps in ``make clock-check`` (runs, r23); missed before,
+       and 31.2 at FF in sign-off and 32.5 ps in ``make clock-check`` (runs, r23); met on r30,
+       within 15.2 ps at SS, 17.1 at TT and 20.4 at FF in sign-off and 15.2 ps in ``make
+       clock-check`` (runs, r30); missed before,
        up to 98.5 ps at SS (r07) and 73.3 ps (r11, stock tree)
    * - R11
      - At one brick a cycle, eight-brick points cost one extra cycle a query, so a goal of 65.5

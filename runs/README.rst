@@ -160,8 +160,8 @@ reached.
      - :doc:`r16_quad_clock_tree`
    * - r30
      - r28's route through the ECO of f9c8f7e (RTL of b74d884); record c51dd55
-     - recorded sign-off run SIGNOFF PASS, 27 passed (lock not compared in that clone); own
-       checks pass
+     - recorded sign-off run SIGNOFF PASS, 27 passed (lock not compared in that clone); compared
+       run from the main checkout SIGNOFF PASS, 29 passed; own checks pass
      - +5.3 (sign-off)
      - 0
      - +2.6

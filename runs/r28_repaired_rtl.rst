@@ -171,8 +171,10 @@ ps at SS, +6.80 at TT and +2.56 at FF.
 ``signoff run signoff/sgs.toml --record -j 8 --out build/signoff/r30`` (1,524 s): **SIGNOFF PASS,
 27 checks passed**; not applicable: lock (the clone had no locked limits beside it), frozen,
 antenna (the kit has no antenna rules), rebuilt, levels, faults, record (written, not compared).
-``runs/signoff.csv`` is this run's record. A second run from the main checkout, which compares
-the lock and the record, is RESULT_COMPARE.
+``runs/signoff.csv`` is this run's record. A second run, ``signoff run signoff/sgs.toml -j 8 --out build/signoff/r30_compare`` from the main
+checkout at c51dd55 on the same database (1,636 s), compared the lock and that record: **SIGNOFF
+PASS, 29 checks passed** (lock 2 of 2, record 22 of 22); not applicable: frozen, antenna, rebuilt,
+levels, faults.
 
 .. code-block:: text
 

@@ -9,9 +9,10 @@ arrayed by the SoC as eight abutted instances. The specification is in [doc/](do
 
 ![routed sgs, metal layers (r30)](runs/r30_layout.png)
 
-The block is signed off on r30 (runs/r28_repaired_rtl). `signoff run signoff/sgs.toml --record
--j 8` on its routed database gave **SIGNOFF PASS** with 27 checks, lock not compared in that
-clone; the project's own checks passed on the same database. r30 is the route of r28 (commit
+The block is signed off on r30 (runs/r28_repaired_rtl). `signoff run signoff/sgs.toml -j 8` on
+its routed database, from the main checkout at c51dd55, gave **SIGNOFF PASS** with 29 checks,
+the lock and the record (`runs/signoff.csv`, written by an earlier `--record` run on the same
+database) compared; the project's own checks passed on the same database. r30 is the route of r28 (commit
 b74d884) through the ECO of f9c8f7e, which routes up to 12 iterations and lets the swap stage's
 clock step take a late branch's clock gate to SLVT. The stages up to the route were made by
 b74d884's flow, whose scripts for those stages differ at the current commit only by a library
