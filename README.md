@@ -27,7 +27,9 @@ cleared by a main reset), the handshake outputs (`pt_tready`, `res_tvalid`, `idx
 and the corner buffer and credit changes of the sustained rate. At 8 lanes the rate is missed
 (see the throughput rows). A walker that runs ahead at 8 lanes met the rate there (commit
 2cbfec0, 32.00 cycles a query), but the layout of that RTL at 2 lanes (r29) missed the clock
-insertion target (362.3 ps at SS), so the change is reverted (1dacac5) until its layout closes.
+insertion target (362.3 ps at SS), so the change is reverted (1dacac5) until its layout closes. The
+miss stands in `signoff/pending` as a project row (`lanes8:throughput`), which sign-off reads
+but does not judge.
 
 The layout is the flow from the power grid on (r22), the ECO's routed pass, the swap stage with
 its clock step, and the trim pass, which repeats the swaps in a session that reads the SDC after
