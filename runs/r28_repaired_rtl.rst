@@ -228,5 +228,15 @@ setup and +141.4 ps hold at SS flat, every path of the pair +5.4 ps setup at SS 
 at FF, 0 reset paths into the other copy at each corner) and pair DRC (0 markers).
 
 Not run on r30: the further DRC draws of r26 (``--seed``), and a ``make gds`` from an empty
-folder at the current commit. The pair's views run reads overall setup -6.3 ps at SS, an estimate
+folder at the current commit. ``make`` of ``3_place.odb`` into an empty folder at 1f0f2a1
+(``FLOW_THREADS`` 8) gave ``synth.v`` and ``2_pdn.odb`` identical to r28's, and a placement whose
+DEF differs from r28's in one line:
+
+.. code-block:: text
+
+   <     - _061159_ INVx1_ASAP7_75t_L + PLACED ( 160326 17550 ) FS ;
+   >     - _061159_ INVx1_ASAP7_75t_L + PLACED ( 160326 17550 ) S ;
+
+The placement stage is therefore not exactly repeatable here, and a rebuild's later stages may
+differ slightly from r30's. The pair's views run reads overall setup -6.3 ps at SS, an estimate
 that the check does not judge; the flat run judges every path of the pair.

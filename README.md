@@ -17,8 +17,10 @@ b74d884) through the ECO of f9c8f7e, which routes up to 12 iterations and lets t
 clock step take a late branch's clock gate to SLVT. The stages up to the route were made by
 b74d884's flow, whose scripts for those stages differ at the current commit only by a library
 variable and a library list that only the swap stage turns on, and r28 reproduced every stage
-figure of r27. A `make gds` from an empty `build/` at the current
-commit was not run.
+figure of r27. A `make gds` from an empty `build/` at the current commit was not run to the end.
+Run to placement at 1f0f2a1, it gave the same synthesized netlist and power grid database as r28,
+byte for byte, and the same placement but for one inverter mirrored the other way (`_061159_`,
+FS against S), so a rebuild's later stages may differ slightly from r30's.
 
 The RTL holds the repairs of failing frame-start headers (held in the loader and failed when
 taken), the counter crossing (the first copy after a ring reset is skipped, and `request` is not
