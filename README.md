@@ -27,7 +27,7 @@ taken), the counter crossing (the first copy after a ring reset is skipped, and 
 cleared by a main reset), the handshake outputs (`pt_tready`, `res_tvalid`, `idxw_ready` and
 `idxe_valid` low from the second `clk` edge after `rst_n` falls, from the synchronized reset),
 and the corner buffer and credit changes of the sustained rate. At 8 lanes the rate is missed
-(see the throughput rows). A walker that runs ahead at 8 lanes met the rate there (commit
+(see the throughput row). A walker that runs ahead at 8 lanes met the rate there (commit
 2cbfec0, 32.00 cycles a query), but the layout of that RTL at 2 lanes (r29) missed the clock
 insertion target (362.3 ps at SS), so the change is reverted (1dacac5) until its layout closes. The
 miss stands in `signoff/pending` as a project row (`lanes8:throughput`), which sign-off reads
@@ -37,7 +37,7 @@ The layout is the flow from the power grid on (r22), the ECO's routed pass, the 
 its clock step, and the trim pass, which repeats the swaps in a session that reads the SDC after
 the clock step (`FLOW_ECO=reroute-swap`). The flow's other variants stay in the tree, outside
 CI and unused by this layout: the second routed ECO pass (`FLOW_ECO=reroute`, last run as r11 at
-74d71be) the own clock tree (`FLOW_CLOCK_TREE=own`, last run as r15 at 6b82c35) and the stock builder's tree.
+74d71be), the own clock tree (`FLOW_CLOCK_TREE=own`, last run as r15 at 6b82c35) and the stock builder's tree.
 Sign-off meets slack in both modes at every corner
 (setup +5.3 ps at SS, hold +2.6 ps at FF), the static drop (1.24% on VDD, 0.98% on VSS), the
 clock-pin slew (53.6 ps) and port register balance, and finds routing, LVS and DRC clean. The
