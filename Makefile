@@ -14,13 +14,12 @@ test: ci
 
 ci: ci-function four-state ci-flow ci-early ci-floorplan vt-mix reset-outputs ci-bench
 
-# the crossing checks, the sustained run at 2 and 4 lanes, and the twelve runs
-# at 4 lanes; 8 lanes misses the rate (make bench-lanes) and is listed in the
-# README
+# the crossing checks, the sustained run at 2, 4 and 8 lanes, and the twelve
+# runs at 4 and 8 lanes, whose walker and credit logic sign-off never builds
 ci-bench:
 	$(MAKE) bench-crossing
-	$(MAKE) bench-lanes TB_LANES=4
-	$(MAKE) bench-lanes-all TB_LANES=4
+	$(MAKE) bench-lanes
+	$(MAKE) bench-lanes-all
 
 ci-function:
 	$(SIGNOFF) run signoff/sgs.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants,record --out build/signoff/ci-function

@@ -118,8 +118,7 @@ Findings
      - minor
      - With R2 a point needs at most four walker cycles, so the goal is 64.0 cycles a query at
        4 lanes, scaled by the lane count.
-     - ``test=workload`` (``query_cycles`` and ``lanes`` against the locked goal), passes at 2 lanes;
-       ``make bench-lanes`` gives 64.00 at 4 lanes and misses at 8 (README)
+     - ``test=workload`` (``query_cycles`` and ``lanes`` against the locked goal), passes
 
 
 Second reading

@@ -304,7 +304,7 @@ Point stream
 
 ``pt_`` is an AXI4-Stream slave without TKEEP, TSTRB, TID or TDEST. One transfer is one point.
 
-``pt_tready`` does not depend on ``pt_tvalid``. It is low:
+``pt_tready`` does not depend on ``pt_tvalid`` in the same cycle. It is low:
 
 - from the second ``clk`` edge after ``rst_n`` falls, and after the reset until the main copy of
   ``CTRL.enable`` reads 1
@@ -315,6 +315,9 @@ Point stream
 - when no miss-queue reservation is free
 - when a point accepted in this cycle could miss the hit window for a reason other than a fill
   write
+- at 8 lanes, while the walker is still busy with earlier points, unless ``pt_tvalid`` was high in
+  the cycle before and the point offered then cannot need four reads of a leaf SRAM
+  (:doc:`specification`, Throughput)
 
 ``pt_tready`` is high in at most one of any two successive cycles.
 

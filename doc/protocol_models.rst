@@ -62,6 +62,11 @@ applies the stated rules in this order:
 Points are offered on the input by a separate rule and wait there until accepted, as on the
 point stream.
 
+The model has the walker of 2 and 4 lanes. At 8 lanes a finished point can wait in the walker
+for its compare, two points at most, and an accepted point can wait in a skid ahead of it
+(:doc:`specification`, Throughput). Both keep points in order and change no cache rule, but the
+model does not contain them, so it does not cover the 8-lane walker.
+
 Checks
 ------
 

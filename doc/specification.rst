@@ -266,6 +266,10 @@ the timing of a point with two reads. A point that touches eight bricks, with fo
 macro, has its last brick number at edge 5, its last tag compare at edge 6, the SRAM address at
 edge 7 and its corners in a buffer at edge 8.
 
+At 8 lanes every point is compared five cycles after it reaches the walker, so every hit has the
+timing of an eight-brick point above and its corners in a buffer at edge 8. The reason is given
+under Throughput.
+
 The hit window is 9 edges. A point that hits, meaning that every brick it touches is valid at its
 first tag compare, must have its corners in a corner buffer no later than edge 9, unless a fill
 wrote the brick SRAMs in between. One repeater stage may be added where placement needs it, and
@@ -273,7 +277,7 @@ no more. The RTL carries an assertion of the window. Acceptance is held off when
 accepted in that cycle could miss the window for a reason other than a fill write, for example
 while a replay holds the walker or both corner buffers are committed.
 
-A point takes 16 / ``LANES`` lane cycles and two or four walker cycles.
+A point takes 16 / ``LANES`` lane cycles and two or four walker cycles, or one to four at 8 lanes.
 
 
 Cache protocol
@@ -676,9 +680,27 @@ so a buffer turns over in 16 / ``LANES`` + 2 cycles, and two buffers keep the la
 and 8 lanes.
 
 At 2 and 4 lanes no point needs more walker cycles than lane cycles, and the lanes set the rate.
-At 8 lanes the walker and the lanes both take two cycles a point, so the walker cannot win back a
-lost cycle, and every point with four reads costs the lanes two cycles. On uniformly placed points
-that is about 0.4% over the figure at 8 lanes, which the design does not yet meet.
+At 8 lanes a job lasts two lane cycles, which is also the spacing of tag compares. The two corner
+buffers then leave no slack, so every compare must come exactly two cycles after the one before.
+A point with four reads reaches its compare two cycles later than a point with one or two, and
+without a lead it would cost the lanes those two cycles. The walker therefore runs ahead at 8
+lanes:
+
+* Every point is compared five cycles after it arrives at the walker, one cycle after acceptance,
+  which is the latest that the hit window allows. A finished point waits in the walker for its
+  compare, two points at most.
+* A point that arrives while the walker is busy waits in a one-point skid and enters the walker
+  as soon as it is free, at most two cycles late.
+* A grant must suit a point of four reads, which cannot wait, unless the point that it will
+  admit is known. Because ``pt_tdata`` holds while ``pt_tvalid`` is high, the point offered in the
+  grant cycle is that point. When the walker will still be busy on the point's arrival, a grant
+  is given only if ``pt_tvalid`` is high and the offered point cannot need four reads of a leaf
+  SRAM, which is the case unless x[11:8], y[9:8] and z[9:8] are all ones.
+
+A point with four reads therefore keeps its place. The points behind it wait in the skid, and the
+walker catches up on the next point of one read, which takes one walker cycle of the two between
+arrivals. Only a point that can need four reads and is offered while the walker is still catching
+up is held back, and only then do the lanes lose cycles.
 
 The figure ``query_cycles`` is the number of cycles from the first to the last result of the
 sustained run, divided by a quarter of the number of results after the first, and

@@ -197,6 +197,8 @@ module sgs #(
     .point_z(point_z),
     .point_weight(point_weight),
     .point_acc(point_acc),
+    .offer_valid(pt_tvalid),
+    .offer_data(pt_tdata[47:0]),
     .mem_credit(mem_credit),
     .job_valid(job_valid),
     .job_ready(job_ready),

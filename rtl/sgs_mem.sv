@@ -20,6 +20,8 @@ module sgs_mem #(
   input  logic [15:0]         point_z,
   input  logic [7:0]          point_weight,
   input  logic [2:0]          point_acc,
+  input  logic                offer_valid,
+  input  logic [47:0]         offer_data,
   output logic                mem_credit,
   output logic                job_valid,
   input  logic                job_ready,
@@ -63,6 +65,12 @@ module sgs_mem #(
   logic       start;
   logic [3:0] queue_free;
   logic [2:0] new_in_flight_q;
+  logic       walk_go;
+  logic       walk_skid;
+  logic       skid_load;
+  logic       capture_slot;
+
+  localparam bit AHEAD = 16 / LANES <= 2;
 
   sgs_credit #(
     .LANES (LANES)
@@ -73,8 +81,19 @@ module sgs_mem #(
     .start_reads  (start_reads),
     .replay_ready (replay_ready),
     .reserve_ok   (reserve_ok),
+    .offer_valid  (offer_valid),
+    .offer_x      (offer_data[11:8]),
+    .offer_y      (offer_data[25:24]),
+    .offer_z      (offer_data[41:40]),
+    .arrive_x     (replay_valid_q ? replay_x_q[11:8] : point_x[11:8]),
+    .arrive_y     (replay_valid_q ? replay_y_q[9:8] : point_y[9:8]),
+    .arrive_z     (replay_valid_q ? replay_z_q[9:8] : point_z[9:8]),
     .mem_credit   (mem_credit),
-    .launch       (launch)
+    .launch       (launch),
+    .walk_go      (walk_go),
+    .walk_skid    (walk_skid),
+    .skid_load    (skid_load),
+    .capture_slot (capture_slot)
   );
 
   // replays enter the walker from a register, two cycles after their grant
@@ -112,6 +131,63 @@ module sgs_mem #(
 
   assign start = point_valid | replay_valid_q;
 
+  // point entering the walker
+  logic        walker_start;
+  logic [15:0] walker_x;
+  logic [15:0] walker_y;
+  logic [15:0] walker_z;
+  logic        walker_entry;
+  logic [2:0]  walker_index;
+  logic [7:0]  walker_weight;
+  logic [2:0]  walker_acc;
+  logic [3:0]  walker_stamp;
+  logic [3:0]  age_clock_q;
+
+  if (AHEAD) begin : g_skid
+    logic [15:0] skid_x_q;
+    logic [15:0] skid_y_q;
+    logic [15:0] skid_z_q;
+    logic        skid_entry_q;
+    logic [2:0]  skid_index_q;
+    logic [7:0]  skid_weight_q;
+    logic [2:0]  skid_acc_q;
+    logic [3:0]  skid_stamp_q;
+
+    // an arriving point that finds the walker busy, with the age it arrived at
+    always_ff @(posedge clk) begin
+      if (skid_load) begin
+        skid_x_q <= replay_valid_q ? replay_x_q : point_x;
+        skid_y_q <= replay_valid_q ? replay_y_q : point_y;
+        skid_z_q <= replay_valid_q ? replay_z_q : point_z;
+        skid_entry_q <= replay_valid_q;
+        skid_index_q <= replay_index_q;
+        skid_weight_q <= replay_valid_q ? replay_weight_q : point_weight;
+        skid_acc_q <= replay_valid_q ? replay_acc_q : point_acc;
+        skid_stamp_q <= age_clock_q;
+      end
+    end
+
+    assign walker_start = walk_go;
+    assign walker_x = walk_skid ? skid_x_q : replay_valid_q ? replay_x_q : point_x;
+    assign walker_y = walk_skid ? skid_y_q : replay_valid_q ? replay_y_q : point_y;
+    assign walker_z = walk_skid ? skid_z_q : replay_valid_q ? replay_z_q : point_z;
+    assign walker_entry = walk_skid ? skid_entry_q : replay_valid_q;
+    assign walker_index = walk_skid ? skid_index_q : replay_index_q;
+    assign walker_weight = walk_skid ? skid_weight_q : replay_valid_q ? replay_weight_q : point_weight;
+    assign walker_acc = walk_skid ? skid_acc_q : replay_valid_q ? replay_acc_q : point_acc;
+    assign walker_stamp = walk_skid ? skid_stamp_q : age_clock_q;
+  end else begin : g_direct
+    assign walker_start = start;
+    assign walker_x = replay_valid_q ? replay_x_q : point_x;
+    assign walker_y = replay_valid_q ? replay_y_q : point_y;
+    assign walker_z = replay_valid_q ? replay_z_q : point_z;
+    assign walker_entry = replay_valid_q;
+    assign walker_index = replay_index_q;
+    assign walker_weight = replay_valid_q ? replay_weight_q : point_weight;
+    assign walker_acc = replay_valid_q ? replay_acc_q : point_acc;
+    assign walker_stamp = age_clock_q;
+  end
+
   // walker record
   logic       walk_entry_q;
   logic [2:0] walk_index_q;
@@ -119,11 +195,11 @@ module sgs_mem #(
   logic [2:0] walk_acc_q;
 
   always_ff @(posedge clk) begin
-    if (start) begin
-      walk_entry_q <= replay_valid_q;
-      walk_index_q <= replay_index_q;
-      walk_weight_q <= replay_valid_q ? replay_weight_q : point_weight;
-      walk_acc_q <= replay_valid_q ? replay_acc_q : point_acc;
+    if (walker_start) begin
+      walk_entry_q <= walker_entry;
+      walk_index_q <= walker_index;
+      walk_weight_q <= walker_weight;
+      walk_acc_q <= walker_acc;
     end
   end
 
@@ -145,15 +221,19 @@ module sgs_mem #(
   logic [7:0][2:0]  corner_low;
   logic [7:0]       corner_ok;
   logic [2:0]       corner_parity;
+  logic [18:0]      capture_record;
+  logic [3:0]       walk_stamp_q;
 
-  sgs_walker u_walker (
+  sgs_walker #(
+    .AHEAD (AHEAD)
+  ) u_walker (
     .clk           (clk),
     .rst           (rst),
     .scan_en       (scan_en),
-    .start         (start),
-    .start_x       (replay_valid_q ? replay_x_q : point_x),
-    .start_y       (replay_valid_q ? replay_y_q : point_y),
-    .start_z       (replay_valid_q ? replay_z_q : point_z),
+    .start         (walker_start),
+    .start_x       (walker_x),
+    .start_y       (walker_y),
+    .start_z       (walker_z),
     .start_reads   (start_reads),
     .busy          (walker_busy),
     .walk_x        (walk_x),
@@ -178,7 +258,10 @@ module sgs_mem #(
     .corner_set    (corner_set),
     .corner_low    (corner_low),
     .corner_ok     (corner_ok),
-    .corner_parity (corner_parity)
+    .corner_parity (corner_parity),
+    .capture_slot  (capture_slot),
+    .record_in     ({walk_stamp_q, walk_entry_q, walk_index_q, walk_weight_q, walk_acc_q}),
+    .record_out    (capture_record)
   );
 
   for (genvar k = 0; k < 2; k++) begin : leaf_ram
@@ -203,13 +286,13 @@ module sgs_mem #(
 
   always_ff @(posedge clk) begin
     if (capture_last) begin
-      lookup_entry_q <= walk_entry_q;
-      lookup_index_q <= walk_index_q;
+      lookup_entry_q <= capture_record[14];
+      lookup_index_q <= capture_record[13:11];
       lookup_x_q <= walk_x;
       lookup_y_q <= walk_y;
       lookup_z_q <= walk_z;
-      lookup_weight_q <= walk_weight_q;
-      lookup_acc_q <= walk_acc_q;
+      lookup_weight_q <= capture_record[10:3];
+      lookup_acc_q <= capture_record[2:0];
     end
   end
 
@@ -612,12 +695,15 @@ module sgs_mem #(
     end
   end
 
-  assign mem_idle = ~point_valid & ~launch & ~replay_valid_q & ~walker_busy & ~bricks_done
-                  & ~decide_q & queue_empty & ~fill_busy;
+  if (AHEAD) begin : g_idle_skid
+    assign mem_idle = ~point_valid & ~launch & ~replay_valid_q & ~walk_skid & ~walker_busy & ~bricks_done
+                    & ~decide_q & queue_empty & ~fill_busy;
+  end else begin : g_idle
+    assign mem_idle = ~point_valid & ~launch & ~replay_valid_q & ~walker_busy & ~bricks_done
+                    & ~decide_q & queue_empty & ~fill_busy;
+  end
 
   // hit window, counted in edges from the edge that accepted the point
-  logic [3:0] age_clock_q;
-  logic [3:0] walk_stamp_q;
   logic [3:0] lookup_stamp_q;
   logic [3:0] capture_stamp_q;
   logic       capture_first_q;
@@ -631,11 +717,11 @@ module sgs_mem #(
   end
 
   always_ff @(posedge clk) begin
-    if (start) begin
-      walk_stamp_q <= age_clock_q;
+    if (walker_start) begin
+      walk_stamp_q <= walker_stamp;
     end
     if (capture_last) begin
-      lookup_stamp_q <= walk_stamp_q;
+      lookup_stamp_q <= capture_record[18:15];
     end
     if (issue) begin
       capture_stamp_q <= lookup_stamp_q;
@@ -667,6 +753,6 @@ module sgs_mem #(
     !(park & ~lookup_entry_q) || (queue_free != 4'd0));
 
   leaf_load_alone: assert property (@(posedge clk) disable iff (rst)
-    !(leaf_we & start));
+    !(leaf_we & walker_start));
 
 endmodule

@@ -1,4 +1,6 @@
-module sgs_walker (
+module sgs_walker #(
+  parameter bit AHEAD = 1'b0
+) (
   input  logic                 clk,
   input  logic                 rst,
   input  logic                 scan_en,
@@ -30,7 +32,10 @@ module sgs_walker (
   output logic [7:0][2:0]      corner_set,
   output logic [7:0][2:0]      corner_low,
   output logic [7:0]           corner_ok,
-  output logic [2:0]           corner_parity
+  output logic [2:0]           corner_parity,
+  input  logic                 capture_slot,
+  input  logic [18:0]          record_in,
+  output logic [18:0]          record_out
 );
 
   // walk registers
@@ -197,9 +202,11 @@ module sgs_walker (
     end
   end
 
-  assign walk_x = walk_q[0];
-  assign walk_y = walk_q[1];
-  assign walk_z = walk_q[2];
+  logic [2:0][15:0] capture_coord;
+
+  assign walk_x = capture_coord[0];
+  assign walk_y = capture_coord[1];
+  assign walk_z = capture_coord[2];
 
   // what each macro returns in the next cycle
   logic            cap_step_q;
@@ -260,11 +267,6 @@ module sgs_walker (
   // enter two cycles after any point of one or two reads and tag compares stay two cycles apart.
   logic late_q;
 
-  assign capture_last = (cap_step_q & cap_last_q & ~cap_first_q) | late_q;
-  assign busy = active_q | cap_step_q | late_q;
-  assign brick_present = present_q;
-  assign brick_num = num_q;
-
   always_ff @(posedge clk) begin
     if (rst) begin
       late_q <= 1'b0;
@@ -273,6 +275,105 @@ module sgs_walker (
       late_q <= cap_step_q & cap_last_q & cap_first_q;
       bricks_done <= capture_last;
     end
+  end
+
+  if (AHEAD) begin : g_ahead
+    // brick registers as they stand after this cycle
+    logic [7:0]       present_next;
+    logic [7:0][15:0] num_next;
+
+    for (genvar s = 0; s < 8; s++) begin : g_next
+      localparam int K = ((s >> 2) & 1) ^ ((s >> 1) & 1);
+      localparam int XP = s & 1;
+      localparam logic [1:0] YZ = 2'(s >> 1);
+
+      logic        write;
+      logic [15:0] leaf_cell;
+
+      assign write = cap_step_q & cap_on_q[K] & (cap_yz_q[K] == YZ) & cap_cover_q[K][XP];
+      assign leaf_cell = cap_bit1_q[K][XP] ? leaf_rdata[K][16*(2+XP) +: 16] : leaf_rdata[K][16*XP +: 16];
+      assign num_next[s] = write ? leaf_cell : num_q[s];
+      assign present_next[s] = write ? (cap_valid_q[K] & (leaf_cell != 16'hFFFF))
+                                     : ~(cap_step_q & cap_first_q) & present_q[s];
+    end
+
+    // A finished point waits here for its compare unless the compare follows at once. Two
+    // entries are enough, because points arrive at least two cycles apart and each is compared
+    // five cycles after it arrives.
+    logic                  done;
+    logic                  push;
+    logic                  pop;
+    logic                  from_hold_q;
+    logic [1:0]            hold_valid_q;
+    logic [1:0][7:0]       hold_present_q;
+    logic [1:0][7:0][15:0] hold_num_q;
+    logic [1:0][2:0][15:0] hold_coord_q;
+    logic [1:0][18:0]      hold_record_q;
+
+    assign done = cap_step_q & cap_last_q;
+    assign push = done & (hold_valid_q[0] | ~capture_slot);
+    assign pop = from_hold_q;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        hold_valid_q <= 2'b00;
+        from_hold_q <= 1'b0;
+      end else begin
+        from_hold_q <= capture_slot & hold_valid_q[0];
+        if (pop) begin
+          hold_valid_q <= {push & hold_valid_q[1], push | hold_valid_q[1]};
+        end else if (push) begin
+          hold_valid_q <= {hold_valid_q[0], 1'b1};
+        end
+      end
+    end
+
+    // entry 0 is the head, and a new point goes to the first free entry after the pop
+    logic [1:0] load_new;
+    logic       shift;
+
+    assign shift = pop & hold_valid_q[1];
+    assign load_new[0] = push & ~(pop ? hold_valid_q[1] : hold_valid_q[0]);
+    assign load_new[1] = push & (pop ? hold_valid_q[1] : hold_valid_q[0]);
+
+    always_ff @(posedge clk) begin
+      if (shift) begin
+        hold_present_q[0] <= hold_present_q[1];
+        hold_num_q[0] <= hold_num_q[1];
+        hold_coord_q[0] <= hold_coord_q[1];
+        hold_record_q[0] <= hold_record_q[1];
+      end else if (load_new[0]) begin
+        hold_present_q[0] <= present_next;
+        hold_num_q[0] <= num_next;
+        hold_coord_q[0] <= walk_q;
+        hold_record_q[0] <= record_in;
+      end
+      if (load_new[1]) begin
+        hold_present_q[1] <= present_next;
+        hold_num_q[1] <= num_next;
+        hold_coord_q[1] <= walk_q;
+        hold_record_q[1] <= record_in;
+      end
+    end
+
+    assign capture_last = capture_slot;
+    assign busy = active_q | cap_step_q | (|hold_valid_q);
+    assign capture_coord = hold_valid_q[0] ? hold_coord_q[0] : walk_q;
+    assign record_out = hold_valid_q[0] ? hold_record_q[0] : record_in;
+    assign brick_present = from_hold_q ? hold_present_q[0] : present_q;
+    assign brick_num = from_hold_q ? hold_num_q[0] : num_q;
+
+    hold_room: assert property (@(posedge clk) disable iff (rst) !(push & ~pop & hold_valid_q[1]));
+
+    capture_ready: assert property (@(posedge clk) disable iff (rst)
+      !capture_slot || hold_valid_q[0] || done);
+  end else begin : g_paced
+    assign capture_last = (cap_step_q & cap_last_q & ~cap_first_q) | late_q;
+    assign busy = active_q | cap_step_q | late_q;
+    assign capture_coord = walk_q;
+    assign record_out = record_in;
+    assign brick_present = present_q;
+    assign brick_num = num_q;
   end
 
   // corner map, brick macro m holds corner m ^ parity
@@ -286,7 +387,7 @@ module sgs_walker (
     logic       in_range;
     logic       top_corner;
 
-    assign c0 = walk_q[a][15:8];
+    assign c0 = capture_coord[a][15:8];
     if (a == 2) begin : g_depth
       assign in_range = ~c0[7] & ~c0[6];
       assign top_corner = &c0[5:0];
