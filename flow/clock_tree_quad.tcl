@@ -21,7 +21,15 @@ source flow/clock_tree_base.tcl
 #   - every gate is the LVT ICGx5 (the same input load as ICGx1), moved to the
 #     centroid of its sinks, and drives its own leaf clusters and quad levels;
 #   - a wire longer than 90 um between a node and what it drives gets
-#     BUFx24 repeaters along its L-shaped path.
+#     BUFx24 repeaters along its L-shaped path;
+#   - the trunk, gate and small-gate buffers stand between the root and what
+#     they drive, where no path through them is longer than the direct one
+#     (proc toward). At the centroid of the large gates, the gate buffer
+#     stood 115 um east of the root on r29's placement, and a corner
+#     buffer's gate west of it was reached through that buffer and a
+#     repeater back: the latest sink before the trim arrived at 366.3 ps at
+#     SS on the placement estimate, and at 300.7 ps with the buffers moved
+#     (r29's scan database; 346.9 and 299.1 ps on r28's).
 # ring_clk keeps the stock builder's tree. The trim of flow/clock_trim.tcl then
 # delays the early branches to the latest sink.
 
@@ -214,7 +222,27 @@ proc quad_levels {prefix items k} {
 # a tree on a driven net: leaf clusters of the sinks, each on a leaf of the
 # given master, under k quad levels; k is the least that keeps at most
 # max_leaves_per_node leaves under each lowest node, unless given
-proc build_tree {prefix driver_net sinks size span master {k -1}} {
+# the point nearest the items at which a path from the source through the
+# point to each item is no longer than the direct path: the source's
+# coordinate where items lie on both sides of it, else the nearest item's
+proc toward {source items} {
+  set point {}
+  foreach axis {1 2} coordinate $source {
+    set values [lmap item $items {lindex $item $axis}]
+    set low [tcl::mathfunc::min {*}$values]
+    set high [tcl::mathfunc::max {*}$values]
+    if {$low >= $coordinate} {
+      lappend point $low
+    } elseif {$high <= $coordinate} {
+      lappend point $high
+    } else {
+      lappend point $coordinate
+    }
+  }
+  return $point
+}
+
+proc build_tree {prefix driver_net sinks size span master {k -1} {source {}}} {
   global max_leaves_per_node
   foreach item $sinks {
     [lindex $item 0] disconnect
@@ -229,12 +257,19 @@ proc build_tree {prefix driver_net sinks size span master {k -1}} {
       incr k
     }
   }
+  set top [quad_levels $prefix $leaves $k]
   foreach it [$driver_net getITerms] {
     if {[$it isOutputSignal]} {
+      if {[llength $source]} {
+        # the driver moves between its source and what it drives
+        lassign [apart {*}[legal_point {*}[toward $source $top]]] x y
+        set dbu [[ord::get_db_block] getDefUnits]
+        [$it getInst] setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+      }
       lassign [pin_location $it] driver_x driver_y
     }
   }
-  foreach item [quad_levels $prefix $leaves $k] {
+  foreach item $top {
     connect_far $driver_net $driver_x $driver_y $item
   }
   return $k
@@ -279,15 +314,15 @@ foreach item [sink_items $trunk_net] {
     lappend registers $item
   }
 }
-set k [build_tree clk_trunk $trunk_net $registers $leaf_size $leaf_span $leaf_buffer]
+set k [build_tree clk_trunk $trunk_net $registers $leaf_size $leaf_span $leaf_buffer -1 [list $root_x $root_y]]
 puts "clock_tree: trunk, [llength $registers] sinks, $k quad levels"
 if {[llength $small_gates]} {
   set small_net [add_clock_buffer clk_small_gate_buffer $clock_root_buffer {*}[item_centroid $small_gates] $root_net]
-  set k [build_tree clk_small $small_net $small_gates $gate_leaf_size $gate_leaf_span $node_buffer]
+  set k [build_tree clk_small $small_net $small_gates $gate_leaf_size $gate_leaf_span $node_buffer -1 [list $root_x $root_y]]
   puts "clock_tree: [llength $small_gates] small clock gates on their own buffer, $k quad levels"
 }
 set large_gates [sink_items $gate_net]
-build_tree clk_large $gate_net $large_gates $gate_leaf_size $gate_leaf_span $node_buffer 0
+build_tree clk_large $gate_net $large_gates $gate_leaf_size $gate_leaf_span $node_buffer 0 [list $root_x $root_y]
 puts "clock_tree: [llength $large_gates] large clock gates on the gate buffer"
 
 # each gated net below its gate, which then moves to the centroid of what it drives
