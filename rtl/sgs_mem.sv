@@ -70,6 +70,20 @@ module sgs_mem #(
   logic       skid_load;
   logic       capture_slot;
 
+  // replays enter the walker from a register, two cycles after their grant
+  logic        replay_valid_q;
+  logic [2:0]  replay_index_q;
+  logic [15:0] replay_x_q;
+  logic [15:0] replay_y_q;
+  logic [15:0] replay_z_q;
+  logic [7:0]  replay_weight_q;
+  logic [2:0]  replay_acc_q;
+  logic [15:0] queue_x;
+  logic [15:0] queue_y;
+  logic [15:0] queue_z;
+  logic [7:0]  queue_weight;
+  logic [2:0]  queue_acc;
+
   localparam bit AHEAD = 16 / LANES <= 2;
 
   sgs_credit #(
@@ -95,20 +109,6 @@ module sgs_mem #(
     .skid_load    (skid_load),
     .capture_slot (capture_slot)
   );
-
-  // replays enter the walker from a register, two cycles after their grant
-  logic        replay_valid_q;
-  logic [2:0]  replay_index_q;
-  logic [15:0] replay_x_q;
-  logic [15:0] replay_y_q;
-  logic [15:0] replay_z_q;
-  logic [7:0]  replay_weight_q;
-  logic [2:0]  replay_acc_q;
-  logic [15:0] queue_x;
-  logic [15:0] queue_y;
-  logic [15:0] queue_z;
-  logic [7:0]  queue_weight;
-  logic [2:0]  queue_acc;
 
   always_ff @(posedge clk) begin
     if (rst) begin
