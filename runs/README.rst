@@ -158,6 +158,18 @@ reached.
      - not run
      - n/a
      - :doc:`r16_quad_clock_tree`
+   * - r31
+     - ac31d7a (RTL of 96d08e6, the 8-lane walker; quad tree with its root-split buffers between
+       root and loads), from r29's scan database
+     - GDS; recorded sign-off run SIGNOFF PASS, 27 passed (lock not compared in the worktree); own
+       checks pass (clk 264.3 to 338.3 ps at SS)
+     - +5.1 (sign-off)
+     - 0
+     - +2.5
+     - 0
+     - 0 after the ECO's eighth route iteration; no DRC marker in the 80 windows; LVS clean
+     - 64,853
+     - :doc:`r31_walker_layout`
    * - r30
      - r28's route through the ECO of f9c8f7e (RTL of b74d884); record c51dd55
      - recorded sign-off run SIGNOFF PASS, 27 passed (lock not compared in that clone); compared
