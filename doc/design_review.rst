@@ -85,7 +85,9 @@ Findings
        and on r23, setup +1.8 ps at SS and hold +2.8 ps at FF (runs, r23); with the early
        Liberty models of 600777a the views' index bus hold at SS reads 159.4 ps against 130.8 ps
        flat (runs, r23 early models); on r30 the pair passes flat with setup +5.4 ps at SS and hold
-       +2.6 ps at FF, and neither copy's ``rst_n`` reaches the other (runs, r30)
+       +2.6 ps at FF, and neither copy's ``rst_n`` reaches the other (runs, r30); on r31, setup
+       +5.1 ps at SS and hold +2.5 ps at FF, and again neither ``rst_n`` reaches the other copy
+       (runs, r31)
    * - R9
      - At 943 ps less uncertainty, OCV, clock-to-output, setup, an 8:1 select and 120 um of wire,
        about 600 ps remain for a subtract, a 9 x 8 multiply, an add and rounding, which need
@@ -109,7 +111,8 @@ Findings
        35.4 ps in ``make clock-check`` (runs, r20); met on r23, within 31.7 ps at SS, 24.7 at TT
        and 31.2 at FF in sign-off and 32.5 ps in ``make clock-check`` (runs, r23); met on r30,
        within 15.2 ps at SS, 17.1 at TT and 20.4 at FF in sign-off and 15.2 ps in ``make
-       clock-check`` (runs, r30); missed before,
+       clock-check`` (runs, r30); met on r31, within 36.0 ps at SS, 23.8 at TT and 21.9 at FF in
+       sign-off and 37.5 ps in ``make clock-check`` (runs, r31); missed before,
        up to 98.5 ps at SS (r07) and 73.3 ps (r11, stock tree)
    * - R11
      - At one brick a cycle, eight-brick points cost one extra cycle a query, so a goal of 65.5
@@ -118,7 +121,8 @@ Findings
      - minor
      - With R2 a point needs at most four walker cycles, so the goal is 64.0 cycles a query at
        4 lanes, scaled by the lane count.
-     - ``test=workload`` (``query_cycles`` and ``lanes`` against the locked goal), passes
+     - ``test=workload`` (``query_cycles`` and ``lanes`` against the locked goal), passes at 2
+       lanes in sign-off; ``make bench-lanes`` gives 64.00 at 4 lanes and 32.00 at 8 (runs, r31)
 
 
 Second reading

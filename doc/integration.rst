@@ -133,7 +133,7 @@ Test
 ``scan_en`` must be 0 in functional mode. In scan shift it is 1 and both clocks run at 10 ns.
 There are eight chains on ``scan_in[7:0]`` and ``scan_out[7:0]``. Chains 0 to 6 hold the main
 domain and chain 7 the ring domain. The flops are stitched after placement, in the order of the
-clock tree: on r30, 1,465 or 1,466 flops on each of chains 0 to 6 and 336 on chain 7.
+clock tree: on r31, 1,465 or 1,466 flops on each of chains 0 to 6 and 336 on chain 7.
 
 
 Hand-off views
