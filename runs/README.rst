@@ -161,8 +161,9 @@ reached.
    * - r31
      - ac31d7a (RTL of 96d08e6, the 8-lane walker; quad tree with its root-split buffers between
        root and loads), from r29's scan database
-     - GDS; recorded sign-off run SIGNOFF PASS, 27 passed (lock not compared in the worktree); own
-       checks pass (clk 264.3 to 338.3 ps at SS)
+     - GDS; recorded sign-off run SIGNOFF PASS, 27 passed (lock not compared in the worktree);
+       compared run from the main checkout at 79650e0 SIGNOFF PASS, 29 passed; own checks pass
+       (clk 264.3 to 338.3 ps at SS)
      - +5.1 (sign-off)
      - 0
      - +2.5

@@ -85,7 +85,12 @@ three outputs were byte for byte the same as before, and no later database was w
 ``signoff run signoff/sgs.toml --record -j 8 --out build/signoff/r31`` in the branch's worktree
 (1,352 s): **SIGNOFF PASS, 27 checks passed**; not applicable: lock (the worktree had no locked
 limits beside it), frozen, antenna (the kit has no antenna rules), rebuilt, levels, faults,
-record (written, not compared). ``runs/signoff.csv`` is this run's record.
+record (written, not compared). ``runs/signoff.csv`` is this run's record (4117196). A second
+run, ``signoff run signoff/sgs.toml -j 8 --out build/signoff/r31_compare`` from the main
+checkout at 79650e0 on the same database (1,129 s), compared the lock and that record:
+**SIGNOFF PASS, 29 checks passed** (lock 2 of 2, record 22 of 22); not applicable: frozen,
+antenna, rebuilt, levels, faults. Its mutants check, on the RTL of ff8aa12, left the same three
+survivors as the recorded run.
 
 .. code-block:: text
 
@@ -145,7 +150,13 @@ offset from the mean (37.5 ps against 40 in the own check; 36.0 ps against 47.15
 are closer to their limits. The trim brought the tree stage's estimate to 280.2 to 308.3 ps; on
 the views' extraction the earliest sinks are a miss-queue entry's registers at 264.3 ps and the
 latest an accumulator slot's at 338.3 ps, with the next at 333.0 and the rest at 329.3 ps or
-earlier. The gap between the tree stage's estimate and the extraction was not traced further.
+earlier. The gap lies in the local nets, which the tree stage estimates as M5 wire. On the
+latest branch, under accumulator slot 24's clock gate, the gate's net read 20.3 fF at the tree
+stage and 29.4 fF extracted, its leaf's 12.3 and 16.8 fF, and the early arrival at the register
+that a setup report's capture path reads was 30.7 ps later than estimated (293.6 against 262.9
+ps). On the earliest, under the miss-queue entry 0's gate, the gate's net read 30.7 and 24.9 fF
+and the same arrival was 17.2 ps earlier (227.1 against 244.3 ps). The trim cells were chosen on the estimate, so such differences stay in the routed
+tree.
 
 The own checks on r31 (``FLOW_THREADS`` 4, beside the sign-off run) passed: scan shift (chains
 of 1,465, 1,465, 1,465, 1,466, 1,465, 1,465, 1,466 and 336 flops), four-state, reset outputs,

@@ -9,9 +9,10 @@ arrayed by the SoC as eight abutted instances. The specification is in [doc/](do
 
 ![routed sgs, metal layers (r31)](runs/r31_layout.png)
 
-The block is signed off on r31 (runs/r31_walker_layout). `signoff run signoff/sgs.toml --record
--j 8` on its routed database gave **SIGNOFF PASS** with 27 checks and wrote the record
-(`runs/signoff.csv`); the project's own checks passed on the same database. r31 is a `make gds`
+The block is signed off on r31 (runs/r31_walker_layout). `signoff run signoff/sgs.toml -j 8` on
+its routed database, from the main checkout at 79650e0, gave **SIGNOFF PASS** with 29 checks, the
+lock and the record (`runs/signoff.csv`, written by an earlier `--record` run on the same
+database) compared; the project's own checks passed on the same database. r31 is a `make gds`
 at ac31d7a, started from r29's scan database, whose stages have the same inputs at both commits.
 A `make gds` from an empty `build/` at the current commit was not run to the end. Run to
 placement at 1f0f2a1 on r28's RTL, the flow gave the same synthesized netlist and power grid
