@@ -668,9 +668,10 @@ Throughput
 A query is four heads of four points. A point takes 16 / ``LANES`` lane cycles, so at 4 lanes a
 query takes 16 x 4 = 64 cycles.
 
-The walker holds a point for two cycles when it needs one or two reads of each leaf SRAM and for
-four when it needs four, and it can take the next point as it finishes, so tag compares are at
-least two cycles apart. A point needs four reads only when it straddles brick faces on all three
+At 2 and 4 lanes the walker holds a point for two cycles when it needs one or two reads of each
+leaf SRAM and for four when it needs four, and it can take the next point as it finishes, so tag
+compares are at least two cycles apart. At 8 lanes a point of one read takes one walker cycle,
+and compares come at a fixed delay after arrival (below). A point needs four reads only when it straddles brick faces on all three
 axes and its two x bricks lie in different leaf words, which is one point in 256 when points are
 placed uniformly.
 
