@@ -158,6 +158,17 @@ reached.
      - not run
      - n/a
      - :doc:`r16_quad_clock_tree`
+   * - r32
+     - 79650e0, ``make gds`` in a fresh clone with an empty ``build/``
+     - GDS identical to r31's (final DEF identical, KLayout's comparison of the GDS files finds no
+       difference); placement differed in one inverter's orientation, which the tree stage removed
+     - as r31
+     - as r31
+     - as r31
+     - 0
+     - as r31
+     - 64,853
+     - :doc:`r31_walker_layout`
    * - r31
      - ac31d7a (RTL of 96d08e6, the 8-lane walker; quad tree with its root-split buffers between
        root and loads), from r29's scan database

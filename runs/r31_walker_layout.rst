@@ -177,5 +177,21 @@ At 8 lanes, ``make bench-lanes`` gives 128.00, 64.00 and 32.00 cycles a query at
 lanes, and ``make bench-lanes-all`` and ``make bench-crossing`` pass (40 bench runs, on the RTL
 of 96d08e6).
 
-Not run on r31: the further DRC draws of r26 (``--seed``), and a ``make gds`` from an empty
-folder. The placement is r29's, made at 2cbfec0 with the same stage inputs.
+r32: r31 again from an empty folder
+-----------------------------------
+
+r32 is ``make gds`` in a fresh clone of 79650e0 with an empty ``build/`` (``FLOW_THREADS`` 8,
+``FLOW_ROUTE_THREADS`` 14, 5,505 s over all stages). Its ``synth.v``, ``1_floorplan.odb`` and
+``2_pdn.odb`` are byte for byte r31's. Its placement's DEF differs from r31's in one line, an
+inverter mirrored the other way, as at 1f0f2a1 (:doc:`r28_repaired_rtl`):
+
+.. code-block:: text
+
+   <     - _066926_ INVx1_ASAP7_75t_L + PLACED ( 161406 109620 ) FN ;
+   >     - _066926_ INVx1_ASAP7_75t_L + PLACED ( 161406 109620 ) N ;
+
+The tree stage's legalization removes the difference. The DEFs of ``7_route.odb`` and of the
+final database are identical to r31's, and KLayout's layout comparison finds the two GDS files
+identical (they differ only in the stream's date). Every stage's report gave r31's figures, so
+r31 is rebuilt from the committed files. No sign-off run was made on r32, since its layout is
+r31's.

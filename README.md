@@ -14,10 +14,10 @@ its routed database, from the main checkout at 79650e0, gave **SIGNOFF PASS** wi
 lock and the record (`runs/signoff.csv`, written by an earlier `--record` run on the same
 database) compared; the project's own checks passed on the same database. r31 is a `make gds`
 at ac31d7a, started from r29's scan database, whose stages have the same inputs at both commits.
-A `make gds` from an empty `build/` at the current commit was not run to the end. Run to
-placement at 1f0f2a1 on r28's RTL, the flow gave the same synthesized netlist and power grid
-database as r28, byte for byte, and the same placement but for one inverter mirrored the other
-way, so a rebuild's later stages may differ slightly from r31's.
+r32, a `make gds` in a fresh clone of 79650e0 with an empty `build/` (5,505 s at 8 and 14
+threads), rebuilt it: the same synthesized netlist, and the same final DEF and GDS content. Its
+placement mirrored one inverter the other way, and the tree stage's legalization removed that
+difference.
 
 The RTL holds the repairs of failing frame-start headers (held in the loader and failed when
 taken), the counter crossing (the first copy after a ring reset is skipped, and `request` is not
