@@ -179,7 +179,8 @@ reached.
      - 0
      - +2.5
      - 0
-     - 0 after the ECO's eighth route iteration; no DRC marker in the 80 windows; LVS clean
+     - 0 after the ECO's eighth route iteration; no judged DRC marker in eleven draws (about
+       250 of 400 windows); LVS clean
      - 64,853
      - :doc:`r31_walker_layout`
    * - r30

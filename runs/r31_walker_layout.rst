@@ -177,6 +177,18 @@ At 8 lanes, ``make bench-lanes`` gives 128.00, 64.00 and 32.00 cycles a query at
 lanes, and ``make bench-lanes-all`` and ``make bench-crossing`` pass (40 bench runs, on the RTL
 of 96d08e6).
 
+DRC in further windows
+----------------------
+
+Sign-off's DRC runs the kit's deck on 80 of the die's 400 windows, drawn anew by ``--seed``. On
+r31, ``signoff run signoff/sgs.toml --only drc --seed N -j 3`` from the main checkout (at 060dab5
+for N = 2 to 6 and e770be5 for 7 to 11, which differ in documents only), for N = 2 to 11, each with its own ``--out`` and five at a time (735 to 900 s each), passed every time: 0
+judged markers in each draw's 80 windows, and 0 wires and 0 cells missing between GDS and
+database. A count made once for this record, not a committed check, placed each window by the
+extent of its via and diffusion shapes: with the default draw these eleven draws cover about 250
+distinct windows of the 400 (131 after two draws, 211 after six), so the draws favour some
+windows and about 150 were not judged.
+
 r32: r31 again from an empty folder
 -----------------------------------
 

@@ -63,7 +63,7 @@ random initial values (tb/runs.rst), and the RTL is left as it is.
 | hold | 8 ps uncertainty, every corner | met: +2.5 ps at FF (`u_fill.beat_data_q[99]` to a brick SRAM's `wd_in[99]`), +9.8 ps at TT, +14.6 ps at SS, sign-off | r31, 4117196 |
 | clock tree | insertion 350 ps, skew 80 ps, port registers within 40 ps of the mean | quad tree: clk 264.3 to 338.3 ps at SS on the views' extraction, skew 74.0 ps, port registers within 37.5 ps of the mean, all met (`make clock-check`); sign-off: clock-pin slew 43.6 ps at TT (at most 60), port registers within 36.0 ps at SS (at most 47.15); r29, with the gate buffer at the large gates' centroid, read 362.3 ps | r31, 4117196; r29, 2cbfec0 |
 | routing | no violation | met: 0 after the ECO's route (eighth iteration), sign-off routing and LVS pass; r28's ECO route, stopped after six iterations, left 2 M3 shorts to VDD, which sign-off's LVS found | r31, 4117196; r28, b74d884 |
-| DRC | clean | met: no judged marker in the 80 windows drawn (sign-off); r26 judged 297 of the 400 windows of r23's layout over 25 draws, which r31 has not repeated | r31, 4117196; r26, 39ef898 |
+| DRC | clean | met: no judged marker in the 80 windows drawn (sign-off), nor in ten further draws (`--only drc --seed 2` to `11`), about 250 of the 400 windows in all; the other windows were not judged | r31, 4117196; draws at 060dab5 and e770be5 |
 | slew and capacitance | Liberty limits (320 ps slew) | met: worst 296.5 ps at SS, 311.5 ps at FF; capacitance met, sign-off | r31, 4117196 |
 | scan | eight chains, every flop | 5 x 1,465 and 2 x 1,466 on `clk`, 336 on `ring_clk`, ordered along the tree; `make scan-shift` passes on the final database | r31, 4117196 |
 | port budgets and pass-through (R8) | 330 ps inside west and east, 4 ns ring | abutted pair at every corner, `make pair-timing` passes: index bus setup +353.3 ps and hold +146.0 ps at SS flat (+379.8 and +174.1 ps with the views and early models), ring +9,659.1 ps and +89.9 ps; every path of the pair flat: setup +5.1 ps at SS, hold +2.5 ps at FF; neither copy's `rst_n` reaches the other | r31, 4117196 |
