@@ -173,6 +173,9 @@ byte, and four-state passes. Because the RTL had changed, the next ``make`` targ
 folder (``clock-check``, whose database depends on the RTL through every stage) ran synthesis,
 floorplan and the power grid again, as said above, before it was stopped.
 
+CI (``.ci/run`` with an empty ``HOME``, in fresh clones) passed at 79650e0 and again at
+3148ec5, in about 40 and 29 minutes beside other runs.
+
 At 8 lanes, ``make bench-lanes`` gives 128.00, 64.00 and 32.00 cycles a query at 2, 4 and 8
 lanes, and ``make bench-lanes-all`` and ``make bench-crossing`` pass (40 bench runs, on the RTL
 of 96d08e6).
